@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME) or as sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Pass 1, symbol 100: the main tap of the regressor holds symbol 100 before it is decided, so the error and the updates use a soft symbol of the previous block or of power-up, and the tracker diverges.
+     - serious
+     - Every pass, pass 1 included, starts with an a-priori input that writes all 512 soft words. Each pass-1 symbol is decided (or taken as known) and written before the RLS updates run.
+     - two_blocks: block B right after block A, pass-1 LLRs compared bit for bit with the model; workload compares every LLR of four passes.
+   * - DR-2
+     - One SPI write: the request toggle flips at the last edge, then spi_cs_n rises and clears it asynchronously, so the core sees a second request and writes 0 to address 0.
+     - serious
+     - spi_cs_n clears only the bit counter and shift register. The frame moves into a holding register that nothing clears; the register file takes the toggle's value at its reset as already seen. Reads have eight turnaround edges.
+     - spi: back-to-back writes and reads with spi_cs_n rising at its minimum, every register checked after each frame, frames cut short mid-address and mid-data.
+   * - DR-3
+     - After rst_n every unit's clock gate is closed, so gated flops never see reset; a valid flag powers up at 1 and the decoder gets 1,025 LLRs.
+     - serious
+     - Clock gates are held open while their domain's reset is asserted.
+     - The sign-off's gate-level runs from random and all-ones starts; the four-state run of the project's own (issue of the first full pass); the LLR count in every bench run.
+   * - DR-4
+     - LLR output with ready registered at its pad: the decoder drops ready for one edge while LLR j is on the port, the chip advances anyway, LLR j is lost and j+1 is sent twice.
+     - serious
+     - llr_out_ready drives the output registers' load enable directly; outputs still come from flops.
+     - stalls: random llr_out_ready stalls of every length from one cycle, every LLR counted and compared.
+   * - DR-5
+     - A core soft reset mid-stream resets the core side of the LLR input FIFO at once while llr_in_ready stays high for two or three edges, so accepted LLRs are lost; with io_clk stopped during rst_n the io side is never reset.
+     - serious
+     - A reset closes the io ports first; the core side of each FIFO resets only on the io side's acknowledge, and both sides leave reset before the ports open. rst_n is specified with both clocks running, 16 io_clk cycles at least.
+     - resets: each reset alone and together, mid-traffic, at the minimum length, from a random start, swept over the cycles of a transfer, with an access right after each reset and an assertion that no handshake completes while the logic behind the port is in reset.
+   * - DR-6
+     - llr_in_data may change 2.0 ns after io_clk; with 2.5 ns of io_clk insertion at the north capture flops hold fails by about 0.5 ns. In shift, scan_in on the core tree misses hold by about 1.5 ns.
+     - serious
+     - Inputs may pass a load enable and hold-delay cells; input capture flops at 2.0 ns of io_clk insertion or less; scan_in paths get about 1.6 ns of delay cells.
+     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout.
+   * - DR-7
+     - Hold at the SRAM inputs is 0.9 to 1.1 ns at the slow corner against 0.4 ns of flop clock-to-output, so a balanced tree gives about -0.7 ns.
+     - serious
+     - Macro clock pins at zero skew to their flops; one or two delay cells budgeted on each driven macro input; unused SRAM pins tied off in the wrappers.
+     - Sign-off hold slack at both corners and the project's hold-buffer area script, on the first routed layout.
+   * - DR-8
+     - The twelve output pads drive the board's 10 pF, above their Liberty capacitance limit (2.1 pF at slow) and default slew limit, so the electrical check fails on every one.
+     - serious
+     - The output pads' pad pins are listed as macro pins held to the SDC's own limits, the board load being inside the pads' delay tables.
+     - Sign-off electrical check on the first routed layout.
+   * - DR-9
+     - A 1.51 mm core plus two 180 um pad cells leaves no room on a 2.0 mm die for the bond pad and seal-ring offset, or else utilization rises to about 84%.
+     - serious
+     - Die about 2.2 x 2.2 mm, recomputed at RTL freeze from the pad ring's true depth.
+     - The floorplan check in CI (utilization and outline) and the sign-off's die area figure.
+   * - DR-10
+     - At three lanes the update sweep needs three P entries a cycle and the two SRAMs give two.
+     - minor
+     - About 710 cycles a symbol in phase B at three lanes, stated in the specification.
+     - The workload run's symbol_cycles figure at the lane count chosen.
+   * - R-1
+     - Pass 1 has no phase reference. With h = 0 the first decision is a fixed point of the constellation; if another symbol was sent the tracker fits a rotated channel, the error stays small, and three blocks in four come out with every LLR rotated.
+     - serious
+     - Pass 1 takes a-priori LLRs that carry training symbols; a symbol whose two LLRs both have a magnitude of 64 or more is taken as known in place of the decision.
+     - The model's directed test (pass 1 with and without training symbols, the decisions' error rate against the sent data); workload checks the pass-1 LLR signs against the sent bits.
+   * - R-2
+     - In pass 1 a tap on a later symbol sees x = 0 for the whole pass, its P diagonal grows by 1/lambda each symbol to about 2,800 times, and with one exponent per channel the excited entries round to 0 near symbol 450, after which the gain is 0.
+     - serious
+     - In pass 1 the taps on later symbols are disabled: their rows and columns of P are 0. P is set up again for the new tap set at each pass start.
+     - The model's directed test (pass 1 with every tap enabled against the fix: exponent and gain over the block); two_blocks and workload compare the taps' snapshots with the model.
+   * - R-3
+     - A new frame during pass 3 overwrites the block being equalized, or overflows the FIFO and shifts the channel interleaving, depending on which side's designer chose what.
+     - serious
+     - From the start of a block's load until DONE, whole frames are discarded and counted, up to the next smp_first. The front end holds the next frame until DONE.
+     - errors: a frame sent during a pass is discarded, FRAMES_DROPPED and DROPPED are checked, and the block's LLRs still match the model.
+   * - R-4
+     - An io soft reset after pass 1 clears both FIFO sides while the mapper and sequencer keep their counts: the core waits for four LLRs that never come, and the decoder waits for lost output LLRs.
+     - serious
+     - An io reset aborts the block: loader, mapper, SIC and sequencer return to idle, IRQ_STATUS.ABORT is set, and the chip waits for the next frame.
+     - resets: RST_IO during the LLR input of pass 2 and during a pass, ABORT and idle checked, and a following block runs.
+   * - R-5
+     - The scan capture cycle is timed in no mode: with test_mode 1 and scan_en 0 all trees run from the core_clk pad, and a FIFO pointer flop on the io tree feeding a core synchronizer can change before the later core clock edge, so good chips fail their patterns.
+     - serious
+     - A capture mode in the constraints and the sign-off (test_mode 1, scan_en 0, every tree on scan_clk at 40 ns), with hold closed between trees.
+     - Sign-off timing of the capture mode at both corners; in CI its constraints are checked by the early sign-off run. Hold between trees is judged on the first routed layout.

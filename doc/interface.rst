@@ -1,0 +1,341 @@
+Lofoten-TDFE interface
+======================
+
+The chip takes a block of 512 QPSK symbols from four hydrophone channels on the sample port, equalizes it over one to four turbo passes, and exchanges LLRs with the channel decoder on two 8-bit valid/ready ports. The host configures and monitors it over SPI. This document gives everything that is seen at the pins and in the registers. The algorithm and its number formats are in the Lofoten-TDFE specification.
+
+Pins
+----
+
+Pins are numbered counter-clockwise from the top of the west side. Each side has 14 pads: one core VDD/VSS pair, one IOVDD/IOVSS pair and 10 signal pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side, in order
+     - pads
+   * - 1-14
+     - west, top to bottom
+     - smp_valid, smp_first, smp_data[7], smp_data[6], smp_data[5], VDD, VSS, IOVDD, IOVSS, smp_data[4], smp_data[3], smp_data[2], smp_data[1], smp_data[0]
+   * - 15-28
+     - south, left to right
+     - core_clk, io_clk, rst_n, VDD, VSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, IOVDD, IOVSS, irq, test_mode, scan_en
+   * - 29-42
+     - east, bottom to top
+     - llr_out_data[0] to llr_out_data[4], VDD, VSS, IOVDD, IOVSS, llr_out_data[5], llr_out_data[6], llr_out_data[7], llr_out_valid, llr_out_ready
+   * - 43-56
+     - north, right to left
+     - llr_in_ready, llr_in_valid, llr_in_data[7], llr_in_data[6], llr_in_data[5], VDD, VSS, IOVDD, IOVSS, llr_in_data[4] to llr_in_data[0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - core_clk
+     - in
+     -
+     - 115 MHz core clock; also the scan clock when test_mode is high
+   * - io_clk
+     - in
+     -
+     - 25 MHz port clock from the board
+   * - rst_n
+     - in
+     - none
+     - chip reset, active low
+   * - smp_data[7:0]
+     - in
+     - io_clk
+     - sample bytes
+   * - smp_valid
+     - in
+     - io_clk
+     - smp_data holds a byte
+   * - smp_first
+     - in
+     - io_clk
+     - with smp_valid, the first byte of a frame
+   * - llr_in_data[7:0]
+     - in
+     - io_clk
+     - a-priori LLR from the decoder; scan_in[7:0] when test_mode is high
+   * - llr_in_valid
+     - in
+     - io_clk
+     - llr_in_data holds an LLR
+   * - llr_in_ready
+     - out
+     - io_clk
+     - the chip takes an LLR at this edge if llr_in_valid is high
+   * - llr_out_data[7:0]
+     - out
+     - io_clk
+     - extrinsic LLR to the decoder; scan_out[7:0] when test_mode is high
+   * - llr_out_valid
+     - out
+     - io_clk
+     - llr_out_data holds an LLR
+   * - llr_out_ready
+     - in
+     - io_clk
+     - the decoder takes the LLR at this edge if llr_out_valid is high
+   * - irq
+     - out
+     - io_clk
+     - level interrupt, active high
+   * - spi_sclk
+     - in
+     -
+     - SPI clock, mode 0, up to 10 MHz
+   * - spi_cs_n
+     - in
+     - spi_sclk
+     - SPI chip select, active low
+   * - spi_mosi
+     - in
+     - spi_sclk
+     - SPI data in, sampled on the rising edge
+   * - spi_miso
+     - out
+     - spi_sclk
+     - SPI data out, launched on the rising edge
+   * - test_mode
+     - in
+     - none
+     - 0 in normal operation; 1 moves every clock onto core_clk and the scan ports onto the LLR pads
+   * - scan_en
+     - in
+     - none
+     - 0 in normal operation; 1 shifts the scan chains
+
+The three clocks are asynchronous to each other. The board drives inputs valid from 20 ns after the rising edge of io_clk to 2 ns after the next one, and samples outputs 12 ns after the edge that launched them. SPI inputs and outputs have 45 ns of delay against spi_sclk.
+
+Every output comes straight from a flip-flop. On both LLR ports a transfer happens at a rising edge of io_clk where valid and ready are both high, and at no other time.
+
+Resets
+------
+
+rst_n resets the whole chip, the register file included. It must be held low for at least 16 cycles of io_clk with core_clk and io_clk both running. The SPI front end needs no clock for its reset, because spi_cs_n high clears its bit counter and shift register.
+
+A reset inside the chip always closes the ports first. While the logic behind a port is in reset, or is not yet out of it, llr_in_ready and llr_out_valid are low and sample bytes are dropped. Both sides of each clock-domain crossing FIFO are reset together, and the ports open again only once both sides have left reset. After rst_n rises the ports open within 12 io_clk cycles.
+
+Two register bits give soft resets without the register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - rst_n
+     - everything
+     - nothing
+   * - CTRL.RST_IO
+     - port logic on io_clk, the three crossing FIFOs, the block in progress (loader, mapper, pass sequencer and equalizer return to idle)
+     - register file, IRQ_STATUS, counters, channel and tap state of the tracker
+   * - CTRL.RST_CORE
+     - as RST_IO, and the whole datapath on core_clk: tracker, tap selector and equalizer state
+     - register file, IRQ_STATUS, counters
+
+A soft reset that finds a block in progress sets IRQ_STATUS.ABORT. The LLRs that were accepted or queued for that block are lost, and the decoder must treat the block as abandoned. The chip then waits for the next frame that starts with smp_first. A soft reset takes at most 16 io_clk cycles, and CTRL reads its bit as 1 until it has ended. A write of 1 to a soft-reset bit that is already running is ignored.
+
+Block sequence
+--------------
+
+With CTRL.ENABLE set, the chip goes through these steps for each block:
+
+1. Load. A frame of 8,192 bytes on the sample port fills the four sample memories.
+2. A-priori input for pass 1. The chip raises llr_in_ready and takes exactly 1,024 LLRs, two for each symbol in symbol order (I then Q). For pass 1 these carry the training symbols: an LLR of magnitude 64 or more on both halves of a symbol marks that symbol as known, and any other value (0 is usual) leaves it to be decided.
+3. Pass 1. The chip sends 1,024 extrinsic LLRs on the output port, two per symbol in symbol order.
+4. For each further pass, up to PASSES.COUNT: the chip takes 1,024 a-priori LLRs from the decoder, then sends 1,024 extrinsic LLRs.
+5. Done. Once the last LLR of the last pass has left the output port, IRQ_STATUS.DONE is set and the chip accepts the next frame.
+
+IRQ_STATUS.PASS is set at the end of each pass, when its last LLR has been written to the output FIFO. llr_in_ready is high only in steps 2 and 4, and drops after the 1,024th LLR of the step has been taken, or earlier while the input FIFO is full. An LLR offered at any other time is not taken and has no effect.
+
+The output port may stall for any number of cycles. While the output FIFO (16 LLRs) is full the equalizer waits, so no LLR is lost or sent twice. The decoder should collect all 1,024 LLRs of a pass before it offers the next pass's a-priori LLRs, since the chip does not take them earlier.
+
+Sample port
+-----------
+
+A frame is 8,192 bytes: for each symbol n from 0 to 511, for each channel c from 0 to 3, the four bytes I[15:8], I[7:0], Q[15:8], Q[7:0] of the channel's complex sample (two's complement). smp_first is high with the first byte only. Bytes are taken at every io_clk edge where smp_valid is high, and may come with gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - smp_first while the chip is idle and CTRL.ENABLE is set
+     - the frame is loaded
+   * - smp_first while a block is being processed (from the end of its load until DONE), or with CTRL.ENABLE clear
+     - the whole frame is discarded, up to the next smp_first; FRAMES_DROPPED counts it and IRQ_STATUS.DROPPED is set
+   * - smp_first during the load of a frame
+     - the loaded part is discarded, IRQ_STATUS.SHORT is set, and the new frame is loaded in its place
+   * - bytes without a started frame
+     - discarded and not counted
+   * - a byte that finds the sample FIFO full
+     - the frame is discarded from there to the next smp_first, IRQ_STATUS.OVERRUN is set, and the chip waits for a new frame
+   * - bytes while a reset is in progress or before the ports have opened
+     - discarded and not counted
+
+The front end should hold each frame until IRQ_STATUS.DONE of the previous block. The FIFO cannot overflow while core_clk runs, since the core side takes a word every cycle and the port brings one every four io_clk cycles.
+
+SPI
+---
+
+SPI runs in mode 0 (clock idle low). The chip samples spi_mosi on rising edges of spi_sclk and launches spi_miso on rising edges, one bit after the master would launch it in plain mode 0, so the master samples each read data bit one rising edge after it was launched. A frame starts with spi_cs_n falling and begins with a command byte, most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - rising edges
+     - content
+   * - write
+     - 24
+     - command byte (bit 7 = 1, bits 6:0 = address), then 16 data bits, MSB first
+   * - read
+     - 32
+     - command byte (bit 7 = 0, bits 6:0 = address), then 8 turnaround edges, then 16 edges on which spi_miso carries the data, MSB first
+
+In a read, data bit 15 is launched at rising edge 16 and sampled by the master at edge 17; bit 0 is sampled at edge 32. spi_miso is 0 outside the data bits. A write takes effect when its 24th edge has been seen; edges after the 24th are ignored until spi_cs_n rises. A frame cut short (spi_cs_n high before its last edge) has no effect, except that a read whose command byte was complete has performed its register read, which has no side effect. spi_cs_n must be high for at least 100 ns between frames. A read returns 0 if core_clk is stopped or rst_n is low.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes. Every register resets to the value given, on rst_n only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ID
+     - R
+     - 0x7DFE
+     - chip identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0000
+     - [0] ENABLE: accept frames. [1] RST_CORE and [2] RST_IO: write 1 to start a soft reset; read 1 while it runs
+   * - 0x02
+     - STATUS
+     - R
+     - 0x0000
+     - [2:0] STATE: 0 idle, 1 loading, 2 a-priori input, 3 pass running, 4 draining the output FIFO, 5 in reset. [4:3] PASS: pass number minus 1. [9:8] LANES: lane count minus 1
+   * - 0x03
+     - IRQ_STATUS
+     - W1C
+     - 0x0000
+     - [0] DONE, [1] PASS, [2] ABORT, [3] OVERRUN, [4] SHORT, [5] DROPPED, [6] MEMERR
+   * - 0x04
+     - IRQ_ENABLE
+     - RW
+     - 0x0000
+     - same bits as IRQ_STATUS; irq = OR of IRQ_STATUS AND IRQ_ENABLE
+   * - 0x05
+     - PASSES
+     - RW
+     - 0x0003
+     - [1:0] COUNT: number of passes minus 1
+   * - 0x06
+     - TAPS
+     - RW
+     - 0x0808
+     - [5:0] CURSOR: delay of the main tap, 0 to 63. [13:8] WINDOW: first delay of the pass-1 tap window
+   * - 0x07
+     - RLS
+     - RW
+     - 0x0406
+     - [3:0] FORGET: m, with lambda = 1 - 2^-m, 2 to 10 (other values read back as written and act as the nearest). [15:8] PINIT: signed exponent e of the initial P = 2^e I
+   * - 0x08
+     - LLR_SCALE
+     - RW
+     - 0x400C
+     - [4:0] SHIFT: right shift of the combined sample. [15:8] GAIN: unsigned gain, 64 = 1.0
+   * - 0x09
+     - FRAMES_DROPPED
+     - R
+     - 0x0000
+     - frames discarded, saturating at 0xFFFF
+   * - 0x0A
+     - BLOCKS_DONE
+     - R
+     - 0x0000
+     - blocks completed, wrapping
+   * - 0x0B
+     - MEM_ADDR
+     - RW
+     - 0x0000
+     - [8:0] address, [10:9] memory: 0 snapshot, 1 energy, 2 tap delays. A write starts a read into MEM_DATA
+   * - 0x0C
+     - MEM_DATA_HI
+     - R
+     - 0x0000
+     - bits 31:16 of the last memory read
+   * - 0x0D
+     - MEM_DATA_LO
+     - R
+     - 0x0000
+     - bits 15:0 of the last memory read
+   * - 0x0E
+     - SCRATCH
+     - RW
+     - 0x0000
+     - free for the host
+
+TAPS, RLS, LLR_SCALE and PASSES are read by the chip when a frame starts loading, so a write during a block acts from the next block. A CURSOR above 63 cannot be written. The pass-1 window is 16 consecutive delays starting at WINDOW, moved just far enough to hold CURSOR and to end at delay 63 or below.
+
+Memory window. A write to MEM_ADDR while the chip is idle reads the addressed word into MEM_DATA_HI and MEM_DATA_LO within 8 core_clk cycles. A write while a block is in progress leaves MEM_DATA unchanged and sets IRQ_STATUS.MEMERR. The three memories are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address
+     - word
+   * - 0, snapshot
+     - {k[2:0], c[1:0], j[3:0]}: snapshot k (after symbol 64k+63) of the last pass, channel c, tap j
+     - {h I[15:0], h Q[15:0]}
+   * - 1, energy
+     - {0, c, d}: correlator sum of the last pass; {1, c, d}: energy profile of the last pass
+     - sum: {I[15:0], Q[15:0]}; energy: 32-bit unsigned
+   * - 2, tap delays
+     - {c[1:0], j[3:0]}
+     - [5:0] delay of tap j of channel c in the last pass, [8] set for the main tap
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - the chip sets an IRQ_STATUS bit in the cycle that a W1C write clears it
+     - the bit stays set
+   * - a register read while the chip updates it (STATUS, counters, IRQ_STATUS)
+     - the old or the new value; the order is free
+   * - a configuration write during a block
+     - the block keeps the values it started with
+   * - two soft-reset bits written together
+     - one reset runs with both effects (as RST_CORE)
+   * - a soft reset while rst_n is low
+     - lost: the register file is in reset
+   * - a soft reset in mid-transfer on any port
+     - a transfer completed before the port closed counts as taken and is then lost with the block; none completes after
+   * - LLR input while a pass is running, or after the 1,024th LLR of a step
+     - not taken (llr_in_ready is low)
+   * - sample data while a block is processed
+     - the frame is discarded and counted (see Sample port)
+   * - memory window read during a block
+     - refused, MEMERR set
+   * - MEM_ADDR written again before the previous read ended
+     - the later address is read; MEM_DATA ends up holding it

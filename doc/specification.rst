@@ -1,0 +1,312 @@
+Lofoten-TDFE specification
+==========================
+
+Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver. It sits on the sonar board between the acoustic front end and the FPGA that runs the channel decoder. Each block of 512 QPSK symbols from four hydrophones is equalized over one to four turbo passes. After every pass the chip sends extrinsic LLRs to the decoder and takes a-priori LLRs back. The chip is built flat in IHP SG13G2 with nine 512x32 SRAMs in a QFN-56 package, and runs its core at 115 MHz (8.70 ns).
+
+The pins, registers and the block sequence seen from outside are in the Lofoten-TDFE interface document. This document covers the algorithm and its number formats, the units and their schedule, the memories, clocks and resets, the floorplan and test.
+
+Algorithm
+---------
+
+Notation
+~~~~~~~~
+
+All arithmetic is on two's-complement integers and is exact unless a rounding or saturation is written. Complex values are pairs (I, Q) and every rounding or saturation acts on each part.
+
+- rshr(v, s) is floor((v + 2^(s-1)) / 2^s) for s >= 1, and v for s = 0 (round half up).
+- scale(v, k) is v * 2^k for k >= 0 and rshr(v, -k) for k < 0.
+- satN(v) clamps v to [-2^(N-1), 2^(N-1) - 1].
+- conj(a) * b = (aI bI + aQ bQ, aI bQ - aQ bI) and a * b = (aI bI - aQ bQ, aI bQ + aQ bI).
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - real value
+   * - sample y
+     - 16-bit I and Q
+     - y / 2^15
+   * - soft mean x
+     - 8-bit I and Q, in [-64, 64]
+     - x / 64
+   * - soft variance v
+     - 16-bit unsigned, in [0, 8192]
+     - v / 4096, the sum of both parts' variances
+   * - tap h, error e, cancelled sample z
+     - 16-bit I and Q
+     - value / 2^15, in units of y
+   * - P entry p, channel exponent E
+     - 16-bit I and Q mantissa, 7-bit signed exponent
+     - p * 2^(E - 14)
+   * - P x, written pi
+     - 16-bit I and Q
+     - pi * 2^(E - 13)
+   * - gain k, gain exponent K
+     - 16-bit I and Q, K = E - 13 - eg
+     - k * 2^K
+   * - gamma
+     - 48-bit unsigned G24 with 24 fraction bits
+     - G24 / 2^24
+   * - LLR
+     - 8-bit signed
+     - LLR / 8
+
+Soft-symbol mapper
+~~~~~~~~~~~~~~~~~~
+
+Each symbol gets two LLRs, LI then LQ. A positive LLR favours the bit 0, which maps to +1 on its axis. The mean of each part is sign(L) * f(|L|), with |L| of -128 taken as 128, and f a piecewise-linear fit to 64 tanh(a/16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - a = \|L\|
+     - f(a)
+   * - 0 to 7
+     - (7a) >> 1
+   * - 8 to 15
+     - 28 + ((5(a - 8)) >> 1)
+   * - 16 to 31
+     - 48 + ((3(a - 16)) >> 2)
+   * - 32 to 63
+     - 60 + ((a - 32) >> 3)
+   * - 64 and above
+     - 64
+
+The variance is v = 8192 - xI^2 - xQ^2. It is 0 exactly when both LLRs have a magnitude of 64 or more, and such a symbol counts as known in pass 1. The soft memory word of symbol n is {xI[7:0], xQ[7:0], v[15:0]}.
+
+Taps
+~~~~
+
+Each channel c uses 16 of the 64 candidate delays d = 0 to 63 in each pass, in ascending order as taps j = 0 to 15. Tap j at symbol n reads the soft symbol S[n + CURSOR - d_j], which is 0 outside 0 to 511. The tap at d = CURSOR is the main tap, with index jm; delays below CURSOR look at later symbols.
+
+- Pass 1 uses the window d = w to w + 15 on every channel, with w = min(max(WINDOW, CURSOR - 15), CURSOR, 48).
+- Each later pass keeps CURSOR and adds the 15 other delays of the largest energy in the previous pass's profile of that channel, ties going to the smaller delay.
+
+Pass start
+~~~~~~~~~~
+
+At the start of each pass, for each channel: h = 0, E = PINIT (clamped to -24 to 15), the pending normalization ns = 0, and the correlator sums C[d] = 0. P is set to 2^14 on the diagonal of enabled taps and 0 elsewhere. In pass 1 the taps with d < CURSOR are disabled: their rows and columns of P stay 0, so their gain and tap stay 0 for the whole pass. Pass 1 decides each symbol before the later symbols are known, so without this those taps see no input, their P diagonal grows by 1/lambda each symbol, and the shared exponent rises until the gain of every other tap rounds to 0. In later passes every tap is enabled.
+
+Symbol step
+~~~~~~~~~~~
+
+For symbol n = 0 to 511 the chip does the following. The regressor x_c of channel c holds the 16 soft means of its taps.
+
+1. For each channel, with the taps left by symbol n - 1:
+
+   - S_c = sum over j != jm of conj(h_j) * x_j
+   - z_c = sat16(y_c[n] - rshr(S_c, 6))
+
+2. Combining: U = sum over c of h_c,jm * z_c. The two extrinsic LLRs are, for u = UI then u = UQ, sat8(rshr(sat16(rshr(u, SHIFT)) * GAIN, 6)).
+3. Main symbol. In pass 1, x_main is the soft mean of S[n] if its variance is 0, and otherwise the decision (64 if UI >= 0 else -64, 64 if UQ >= 0 else -64). S[n] is then written as {x_main, v = 0}. In later passes x_main is the soft mean of S[n]. In every channel's regressor the main entry becomes x_main.
+4. For each channel, in order 0 to 3:
+
+   - e_c = sat16(z_c - rshr(conj(h_c,jm) * x_main, 6))
+   - the RLS update below, with x_c and e_c
+   - the correlator: for d = 0 to 63, with s the soft mean of S[n + CURSOR - d] after step 3, C_c[d] = sat16(C_c[d] + rshr(y_c[n] * conj(s), 14))
+
+5. After symbols 63, 127, and so on to 511, snapshot k = n / 64 stores every h_c,j.
+
+At the end of a pass the energy profile is computed as En_c[d] = C_c[d]I^2 + C_c[d]Q^2 (32-bit unsigned).
+
+RLS update
+~~~~~~~~~~
+
+P is Hermitian and only its upper triangle (i <= j) is stored: P_ij = p_ij for i <= j and conj(p_ji) for i > j. With the channel's exponent E, pending normalization ns and lambda = 1 - 2^-m:
+
+1. acc_i = sum over j of P_ij * x_j, and pi_i = sat16(rshr(acc_i, 7)).
+2. g = sum over i of (xI_i piI_i + xQ_i piQ_i), or 0 if that is negative.
+3. G24 = min(2^48 - 1, 2^24 - 2^(24-m) + scale(g, E + 5)).
+4. Normalize: eg = floor(log2(G24)) - 24, which lies in -1 to 23, and mant = G24 >> (9 + eg), which lies in [2^15, 2^16).
+5. Reciprocal: idx = mant[14:9], s0 = floor(2^22 / (129 + 2 idx)), t = (mant * s0) >> 15, r = (s0 * (2^16 - t)) >> 15. Then r is about 2^30 / mant.
+6. Gain: k_i = sat16(rshr(pi_i * r, 15)) and K = E - 13 - eg.
+7. Taps: h_j = sat16(h_j + scale(k_j * conj(e), K)).
+8. P, for each stored entry i <= j:
+
+   - q = p_ij - scale(k_i * conj(pi_j), K + 1)
+   - q2 = q + rshr(q, m)
+   - p_ij = sat16(scale(q2, -ns)), with the imaginary part set to 0 on the diagonal
+
+9. Exponent: E = E + ns. Then, from the largest magnitude mx of any part of any new entry, ns = 1 if mx >= 2^14, -1 if 0 < mx < 2^13, and 0 otherwise, but never taking E above 63 or below -64.
+
+Step 8 divides by lambda to first order only, q(1 + 2^-m), which is a shift and an add. The mantissas stay between 2^13 and 2^15 - 1, since the diagonal grows by at most 1/lambda per symbol and the normalization acts one symbol later.
+
+Pass sequencing and LLR exchange
+--------------------------------
+
+A block runs as a fixed sequence: load, a-priori input, pass 1, and for each further pass an a-priori input and the pass, then drain. The interface document gives the steps as seen at the ports.
+
+- Pass 1 takes a-priori LLRs too, which carry the training symbols. Without a phase reference the tracker starts from h = 0, the first decisions are a fixed point of the constellation, and the tracker then converges to the channel rotated by the angle between that point and the sent symbol. Three blocks in four would come out rotated by 90, 180 or 270 degrees with every LLR of the wrong sign, while the error stays small. Known symbols at the start of the block remove the ambiguity. The host chooses how many and where; the chip only sees that their variance is 0.
+- The a-priori input of every pass writes all 512 soft words, so no pass reads soft symbols of an earlier block or of power-up.
+- Pass p + 1 starts only after the decoder has sent its 1,024 a-priori LLRs. The tap selection and P initialization of the pass overlap that input, since they use other memories.
+- Extrinsic LLRs leave through the 16-entry output FIFO as they are made. When it is full the symbol step waits before it writes, so a stalled decoder slows the pass and loses nothing.
+- The block ends when the last pass has written its last LLR and the output FIFO and output register are empty. Only then is a new frame accepted.
+
+Units and schedule
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - does
+   * - pad ring and test muxes
+     -
+     - pads, clock muxes for test, scan-out muxes on the LLR output pads
+   * - sample port and loader
+     - io_clk, core_clk
+     - byte capture and frame rules, packing to 32-bit I/Q words, 8-word crossing FIFO, writes the sample SRAMs
+   * - LLR input and soft-symbol mapper
+     - io_clk, core_clk
+     - 8-entry crossing FIFO, LLR pairs to soft mean and variance, writes u_soft
+   * - tap selector
+     - core_clk
+     - correlator over 64 delays into u_energy, energy profile at pass end, top-16 selection at pass start
+   * - RLS tracker
+     - core_clk
+     - LANES complex MAC lanes, regressors, P store on u_p0 and u_p1 with one exponent per channel, gain unit (gamma, reciprocal, gain, error, tap update, tap registers), the cancelled samples z
+   * - SIC combiner
+     - core_clk
+     - combines the four channels, scales the extrinsic LLRs, pass-1 slicer
+   * - LLR output
+     - core_clk, io_clk
+     - 16-entry crossing FIFO, output registers at the east pads
+   * - SPI and register file
+     - spi_clk, core_clk
+     - SPI front end with toggle handshakes, registers on core_clk, memory window, interrupt
+   * - sequencer
+     - core_clk
+     - block and pass control, the symbol schedule, snapshots
+
+A symbol runs in two phases. Phase A fetches the four samples and the 64 regressor entries, computes z on the lanes, combines, writes the two LLRs and, in pass 1, decides and writes the symbol. Phase B runs the four RLS updates one channel after the other while the correlator works through its 64 delays on the other memories.
+
+Each RLS update is a P x sweep over the 136 stored entries of the channel (256 complex MACs, each off-diagonal entry used twice), the recursion, and an update sweep that reads, updates and writes back the 136 entries. The recursion runs from the registered read of the last P entry that pi needs to the first P write-back, and takes at most 24 cycles: P read register 1, last MAC 3, gamma tail 3, reciprocal 8, first gain 2, first entry update 5, write register 1, with one cycle spare. No long wire may take a stage inside it, so the lanes and the gain unit sit between the two P SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - P x sweep
+     - recursion
+     - update sweep
+     - per channel
+     - per symbol, phase B
+   * - 1
+     - 256
+     - 24
+     - 136
+     - 416
+     - 1,664
+   * - 2
+     - 128
+     - 24
+     - 68
+     - 220
+     - 880
+   * - 3
+     - 86
+     - 24
+     - 68
+     - 178
+     - 712
+
+At three lanes the update sweep is bound by the two write ports. The correlator needs 512 u_energy cycles a symbol, which fits under phase B at every lane count. The symbol time is phase A plus phase B; the testbench's workload run measures it as the figure symbol_cycles (core_clk cycles of the four passes over 2,048 symbols).
+
+Memories
+--------
+
+All nine memories are the kit's 512x32 SRAMs, one instance each behind a wrapper that ties A_DLY and B_DLY to 1 and the BIST ports and bit masks off. Each wrapper registers the read data beside the macro, so a read has two cycles of latency. On u_p0 and u_p1 port A only reads and port B only writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - words used
+   * - u_sample0 to u_sample3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - one channel's samples, I in [31:16], Q in [15:0]
+     - 512
+   * - u_soft
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - soft mean I and Q and variance per symbol
+     - 512
+   * - u_p0, u_p1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - half of each channel's P triangle, 68 entries a channel at 68c + index
+     - 272
+   * - u_snapshot
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 8 snapshots a pass, 4 channels, 16 taps
+     - 512
+   * - u_energy
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - correlator sums (4 x 64) and energy profile (4 x 64)
+     - 512
+
+A read takes about 6.6 ns from the clock pin at the slow corner, so the register that takes the read data sits within about 50 um of the macro's pins, and its clock must not arrive before the macro's. Hold at the macro's inputs is 0.9 to 1.1 ns at the slow corner against a flop's 0.4 ns clock-to-output, which clock balance cannot cover. The macro clock pins are kept at zero skew to their flops, and one or two delay cells are budgeted on each of the 400 to 450 driven macro inputs, about 1 to 2% of the cell area.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - source
+   * - core_clk
+     - 8.70 ns
+     - 0.261 ns
+     - pad core_clk
+   * - io_clk
+     - 40 ns
+     - 1.2 ns
+     - pad io_clk, through the test clock mux
+   * - spi_clk
+     - 100 ns
+     - 3.0 ns
+     - pad spi_sclk, through the test clock mux
+
+The three clocks are asynchronous. Hold uncertainty is 0.05 ns and on-chip variation 5% early and late. Every crossing goes through a two-flop synchronizer, a Gray-coded FIFO pointer, a toggle handshake or data held stable behind one of these.
+
+Resets are synchronous. rst_n is synchronized into core_clk and io_clk by two-flop synchronizers. The SPI front end's bit counter and shift register are cleared while spi_cs_n is high, the one asynchronous clear in the design, because the SPI clock stops between frames; test_mode blocks that clear.
+
+A reset first closes the io ports. The core side requests it, the io side enters reset and acknowledges, the core side holds its own reset for four cycles and drops the request, the io side leaves reset and drops the acknowledge, and only then does the core side leave reset and let the ports open. A crossing FIFO is therefore always reset on both sides together, and no port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - acts on
+     - minimum length
+   * - rst_n
+     - everything on core_clk and io_clk, the register file included
+     - 16 io_clk cycles with both clocks running
+   * - CTRL.RST_IO
+     - io port logic, the three FIFOs on both sides, and the block in progress (loader, mapper, sequencer, SIC and the control of tracker and tap selector return to idle)
+     - none; it runs the handshake to its end once started
+   * - CTRL.RST_CORE
+     - as RST_IO, and the datapath values on core_clk (taps, regressors, exponents, tap delays)
+     - as RST_IO
+   * - spi_cs_n high
+     - SPI bit counter and shift register
+     - 100 ns
+
+The rst_n figure comes from the io side: two io_clk edges assert its synchronizer, one more edge resets the flops, and the rest is margin for the core side and for a slow io_clk start. A reset of the io side alone aborts the block, because the core cannot tell which LLRs in the flushed FIFOs were already counted. The sequencer returns to idle, sets IRQ_STATUS.ABORT and waits for the next frame, and the decoder sees the abort as an interrupt.
+
+Clock gates are held open while their domain's reset is asserted, so every gated flop sees the reset. The SPI front end's command, address and data move at the last bit of a frame into a holding register that nothing clears, and a request toggle flips. The register file acts on a change of the synchronized toggle, and at its own reset takes the toggle's present value as already seen, so neither power-up nor reset gives a spurious write.
+
+Test
+----
+
+The design has full scan with eight chains. In `shift` and in capture, test_mode is 1 and the test clock muxes move the io_clk and spi_clk trees onto the core_clk pad, so every flop runs on scan_clk at 40 ns. scan_in[7:0] come in on llr_in_data and scan_out[7:0] leave on llr_out_data through muxes behind the output flops. Clock gates pass the clock while scan_en is high. Chains are stitched by location after the first global placement, each within one region, with a lockup latch where a chain passes from one clock tree to another, and no chain ends on a synchronizer's first stage.
+
+The capture cycle (test_mode 1, scan_en 0) is timed as a mode of its own. In it all trees run from the core_clk pad, so a path that is an asynchronous crossing in `func` becomes a timed path between trees of different insertion delay, and it must meet hold. In `shift` the functional inputs of the scan flops are not selected, so only this mode shows those paths.
