@@ -253,12 +253,12 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not 
    * - 0x07
      - RLS
      - RW
-     - 0x0406
-     - [3:0] FORGET: m, with lambda = 1 - 2^-m, 2 to 10 (other values read back as written and act as the nearest). [15:8] PINIT: signed exponent e of the initial P = 2^e I
+     - 0xFC06
+     - [3:0] FORGET: m, with lambda = 1 - 2^-m, 2 to 10 (other values read back as written and act as the nearest). [15:8] PINIT: signed exponent e of the initial P = 2^e I, acting as -24 to 15
    * - 0x08
      - LLR_SCALE
      - RW
-     - 0x400C
+     - 0x4014
      - [4:0] SHIFT: right shift of the combined sample. [15:8] GAIN: unsigned gain, 64 = 1.0
    * - 0x09
      - FRAMES_DROPPED
