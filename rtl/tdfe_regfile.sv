@@ -132,8 +132,8 @@ module tdfe_regfile #(
       cursor_q     <= 6'd8;
       window_q     <= 6'd8;
       forget_q     <= 4'd6;
-      pinit_q      <= 8'd4;
-      shift_q      <= 5'd12;
+      pinit_q      <= 8'hFC;
+      shift_q      <= 5'd20;
       gain_q       <= 8'd64;
       mem_addr_q   <= 11'd0;
       scratch_q    <= 16'd0;
