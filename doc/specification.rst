@@ -89,7 +89,7 @@ Each channel c uses 16 of the 64 candidate delays d = 0 to 63 in each pass, in a
 Pass start
 ~~~~~~~~~~
 
-At the start of each pass, for each channel: h = 0, E = PINIT (clamped to -24 to 15), the pending normalization ns = 0, and the correlator sums C[d] = 0. P is set to 2^14 on the diagonal of enabled taps and 0 elsewhere. In pass 1 the taps with d < CURSOR are disabled: their rows and columns of P stay 0, so their gain and tap stay 0 for the whole pass. Pass 1 decides each symbol before the later symbols are known, so without this those taps see no input, their P diagonal grows by 1/lambda each symbol, and the shared exponent rises until the gain of every other tap rounds to 0. In later passes every tap is enabled.
+At the start of each pass, for each channel: h = 0, E = PINIT (clamped to -24 to 15), the pending normalization ns = 0, and the correlator sums C[d] = 0. P is set to 2^14 on the diagonal of enabled taps and 0 elsewhere. In pass 1 the taps with d < CURSOR are disabled: their rows and columns of P stay 0, so their gain and tap stay 0 for the whole pass. Pass 1 decides each symbol before the later symbols are known, so without this those taps see no input, their P diagonal grows by 1/lambda each symbol, and the shared exponent follows it. In the model the exponent ended 12 steps higher with every tap enabled (``model/test_review_cases.py``), which leaves the entries of the excited taps with a few bits each. In later passes every tap is enabled.
 
 The same effect limits PINIT. Symbols outside the block read as 0, so a tap at a long delay sees no input for its first symbols of every pass while the taps that do see data settle near 2^-(m+1). With PINIT = 4 the mantissas of the excited entries fell to 5 to 20, P lost positive definiteness, and passes 2 to 4 diverged on both four-pass test cases (bit error rate 0.19 to 0.40 in passes 2 to 4, against 0.011 to 0.027 with PINIT = -4; ``model/check_model.py --pinit 4`` against the default run). The reset value is therefore -4, and PINIT should stay within a few steps of 2^-(m+1).
 

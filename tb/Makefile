@@ -1,0 +1,60 @@
+include tools/tools.mk
+
+BENCH_DIR := build/tb
+RUNS ?= workload stalls spi resets resets_soft resets_sweep errors
+CASES ?= tests/cases
+SEED ?= 1
+PERIOD ?= 8.70
+PLUSARGS ?=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/tdfe_tb_pkg.sv tb/lofoten_tdfe_tb.sv
+BENCH_DEPS := $(BENCH_FILES) tb/tdfe_tb_runs.svh
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_FILES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_FILES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+# Run from the project root: make -f tb/Makefile -j4 [sim] [RUNS="workload spi"] [SEED=2]
+.PHONY: verilator sim
+verilator: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(RUNS)))
+	@for run in $(RUNS); do printf '%-14s %-40s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1)" \
+	  "$$(grep -o 'walltime [0-9.]* s' $(BENCH_DIR)/$$run.log)"; done
+	@for run in $(RUNS); do grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; done
+
+sim: $(addprefix $(BENCH_DIR)/sim.,$(addsuffix .log,$(RUNS)))
+	@for run in $(RUNS); do printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sim.$$run.log | tail -n 1)"; done
+
+# VERILATOR
+# The kit's cell models take their clocks through timing-check nets, which Verilator leaves
+# undriven, so these runs use zero-delay stand-ins of the few kit cells that the RTL instantiates.
+VERILATOR_BIN := $(BENCH_DIR)/obj/Vlofoten_tdfe_tb
+
+$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) tb/kit_cell_models.sv design.json
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -Itb -Irtl --x-initial unique --x-assign unique \
+	  --Mdir $(BENCH_DIR)/obj --top-module lofoten_tdfe_tb -j 8 \
+	  tb/kit_cell_models.sv $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/build.log; false)
+
+$(BENCH_DIR)/%.log: $(VERILATOR_BIN) FORCE
+	-$(VERILATOR_BIN) +verilator+seed+$(SEED) +test=$* +seed=$(SEED) +cases=$(CASES) $(PLUSARGS) \
+	  +period_ns=$(PERIOD) > $@ 2>&1
+
+# SIMULATOR
+# Four states with the kit's own cell models; the SPI holding register has no reset, so the design
+# starts from random two-state values.
+$(BENCH_DIR)/sim.files.f: $(RTL_FILES) $(BENCH_DEPS) design.json
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL -Itb -Irtl $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(BENCH_DIR)/sim.%.log: $(BENCH_DIR)/sim.files.f FORCE
+	$(if $(sim_run),,$(error tools/tools.mk defines no sim_run))
+	-$(call sim_run,$<,lofoten_tdfe_tb,$(SEED),+test=$* +seed=$(SEED) +cases=$(CASES) $(PLUSARGS) +period_ns=$(PERIOD)) > $@ 2>&1
+
+.PHONY: FORCE
+FORCE:
