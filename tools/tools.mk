@@ -1,0 +1,33 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+# $(call synth_run,OUT_DIR,LANES,SDC,FILE_LIST)
+synth_run = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+synth_version = $(SYNTH_EXE) --version
+
+# LAYOUT
+# The layout flow runs its OpenROAD steps on this executable.
+PNR_EXE := $(shell command -v laypnr)
+pnr_version = $(PNR_EXE) -version
+
+# EQUIVALENCE
+EQUIV_EXE := eqcheck
+EQUIV_JOB := tools/eqcheck.yaml
+# $(call reference_run,OUT_FILE,LANES,FILES)
+reference_run = $(SYNTH_EXE) ref --top lofoten_tdfe -G LANES=$(2) \
+  --lib $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  --lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  --lib $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  --findings $(1).found -o $(1) $(3)
+# $(call equiv_run,RUN_DIR): the checker refuses links in its path and inputs in its own folder.
+equiv_run = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1
+equiv_version = $(EQUIV_EXE) --version
+
+# SIMULATION
+SIM_EXE := poppy
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): four states, with the SPI front end's unreset
+# holding register and toggle started from random values, as silicon powers up.
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module lofoten_tdfe $(4)
+sim_version = $(SIM_EXE) --version
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
