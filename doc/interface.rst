@@ -176,7 +176,7 @@ A frame is 8,192 bytes: for each symbol n from 0 to 511, for each channel c from
    * - bytes without a started frame
      - discarded and not counted
    * - a byte that finds the sample FIFO full
-     - the frame is discarded from there to the next smp_first, IRQ_STATUS.OVERRUN is set, and the chip waits for a new frame
+     - the frame is discarded from there to the next smp_first, IRQ_STATUS.OVERRUN is set, and the chip returns to idle to wait for a new frame
    * - bytes while a reset is in progress or before the ports have opened
      - discarded and not counted
 

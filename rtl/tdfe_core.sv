@@ -103,6 +103,7 @@ module tdfe_core #(
   logic         block_done;
   logic         short_event;
   logic         overrun_toggle;
+  logic         overrun_pulse;
   logic         dropped_toggle;
   logic         irq_level;
 
@@ -163,6 +164,7 @@ module tdfe_core #(
     .block_done      (block_done),
     .short_event     (short_event),
     .overrun_toggle  (overrun_toggle),
+    .overrun_pulse   (overrun_pulse),
     .dropped_toggle  (dropped_toggle),
     .win_snap_en     (win_snap_en),
     .win_energy_en   (win_energy_en),
@@ -279,6 +281,7 @@ module tdfe_core #(
     .sample_wdata  (load_wdata),
     .load_started  (load_started),
     .load_done     (load_done),
+    .load_abort    (overrun_pulse),
     .short_event   (short_event),
     .busy          (load_busy)
   );
@@ -584,6 +587,7 @@ module tdfe_core #(
     .accept_frame     (accept_frame),
     .load_started     (load_started),
     .load_done        (load_done),
+    .load_abort       (overrun_pulse),
     .apriori_start    (apriori_start),
     .apriori_done     (apriori_done),
     .out_wr_en        (out_wr_en),

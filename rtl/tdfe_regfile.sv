@@ -37,6 +37,7 @@ module tdfe_regfile #(
   input  logic         block_done,
   input  logic         short_event,
   input  logic         overrun_toggle,
+  output logic         overrun_pulse,
   input  logic         dropped_toggle,
 
   // MEMORY WINDOW
@@ -101,6 +102,7 @@ module tdfe_regfile #(
   assign write_access  = access & spi_req_write;
   assign read_access   = access & ~spi_req_write;
   assign overrun_event = ~rst & (overrun_sync != overrun_seen);
+  assign overrun_pulse = overrun_event;
   assign dropped_event = ~rst & (dropped_sync != dropped_seen);
 
   logic write_ctrl;

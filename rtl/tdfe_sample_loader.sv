@@ -10,6 +10,7 @@ module tdfe_sample_loader (
   output logic [31:0] sample_wdata,
   output logic        load_started,
   output logic        load_done,
+  input  logic        load_abort,
   output logic        short_event,
   output logic        busy
 );
@@ -28,6 +29,9 @@ module tdfe_sample_loader (
   // WORD COUNT
   always_ff @(posedge clk) begin
     if (rst) begin
+      loading_q  <= 1'b0;
+      word_index <= 11'd0;
+    end else if (load_abort && !(word_take && word_first)) begin
       loading_q  <= 1'b0;
       word_index <= 11'd0;
     end else if (word_take) begin

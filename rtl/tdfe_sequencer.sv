@@ -26,6 +26,7 @@ module tdfe_sequencer (
   output logic         accept_frame,
   input  logic         load_started,
   input  logic         load_done,
+  input  logic         load_abort,
 
   // soft-symbol mapper
   output logic         apriori_start,
@@ -258,8 +259,11 @@ module tdfe_sequencer (
           end
         end
 
+        // An overrun leaves a broken block behind, so the sequencer waits for a new frame.
         LOAD: begin
-          if (load_done) begin
+          if (load_abort) begin
+            state <= IDLE;
+          end else if (load_done) begin
             state <= PASS_START;
             pass  <= 2'd0;
           end
@@ -624,5 +628,24 @@ module tdfe_sequencer (
   assign cg_en_load   = state == IDLE || state == LOAD;
   assign cg_en_rls    = !(state == IDLE || state == LOAD || state == DRAIN);
   assign cg_en_tapsel = !(state == IDLE || state == LOAD || state == DRAIN);
+
+  // MAIN SYMBOL CHECK
+  // No update or correlation of symbol n may use a regressor whose main entry still holds the
+  // soft symbol read before n was decided.
+  logic main_set;
+
+  always_ff @(posedge clk) begin
+    if (rst_ctl || (state == FETCH && fetch_count == 7'd0)) begin
+      main_set <= 1'b0;
+    end else if (x_main_we) begin
+      main_set <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_ctl && (upd_start || corr_start)) begin
+      assert (main_set) else $error("symbol %0d used before its main entry was set", symbol);
+    end
+  end
 
 endmodule
