@@ -6,13 +6,13 @@ module tdfe_gain_unit #(
   input  logic                    rst,
   input  logic                    rst_dp,
   input  logic                    tap_clear,
-  input  logic [1:0]              chan,          // channel of the tap ports
+  input  logic [1:0]              chan,          // channel of the tap ports, a cycle ahead
   input  logic [1:0]              upd_chan,      // channel whose taps are updated
-  input  logic [LANES*4-1:0]      lane_tap,
+  input  logic [LANES*4-1:0]      lane_tap,      // a cycle ahead
   output logic [LANES*32-1:0]     lane_h,
-  input  logic [3:0]              main_tap,
+  input  logic [3:0]              main_tap,      // a cycle ahead
   output logic [31:0]             main_h,
-  input  logic [255:0]            regressor,     // x of chan, entry j in [16j+15:16j]
+  input  logic [31:0]             row_x,         // x of the rows in row_index, one cycle ahead of row_done
   input  logic                    e_start,
   input  logic [31:0]             z_in,
   input  logic [15:0]             x_main,
@@ -24,51 +24,86 @@ module tdfe_gain_unit #(
   input  logic                    sweep_done,    // with the last rows of the sweep
   input  logic signed [6:0]       exponent,
   input  logic [3:0]              forget,
-  input  logic [LANES*4-1:0]      lane_k_row,
+  input  logic [LANES*4-1:0]      lane_k_row,    // a cycle ahead
   output logic [LANES*32-1:0]     lane_k,
-  input  logic [LANES*4-1:0]      lane_pi_col,
+  input  logic [LANES*4-1:0]      lane_pi_col,   // a cycle ahead
   output logic [LANES*32-1:0]     lane_pi,
-  output logic signed [7:0]       gain_shift     // K + 1
+  output logic [5:0]              lane_distance, // 20 - K, clamped to 0..55
+  output logic                    lane_left      // 20 - K below 0
 );
 
   // TAP REGISTERS
+  // A tap write and the pass-start or reset clear are registered, with one
+  // enable per tap, so that the 2,048 tap flops load from a short path.
   logic signed [15:0] h_i [4][16];
   logic signed [15:0] h_q [4][16];
   logic signed [15:0] cur_h_i [16];
   logic signed [15:0] cur_h_q [16];
+  logic               h_load [4][16];
+  logic               h_wipe;
+  logic signed [22:0] h_sum_i;
+  logic signed [22:0] h_sum_q;
+  logic signed [15:0] h_data_i;
+  logic signed [15:0] h_data_q;
   logic               tap_write;
   logic [3:0]         tap_write_idx;
-  logic signed [15:0] tap_new_i;
-  logic signed [15:0] tap_new_q;
+  logic signed [22:0] tap_sum_i;
+  logic signed [22:0] tap_sum_q;
+  logic               tap_wipe;
+
+  assign tap_wipe = rst_dp || tap_clear;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int j = 0; j < 16; j++) begin
-        if (rst_dp || tap_clear) begin
-          h_i[c][j] <= '0;
-          h_q[c][j] <= '0;
-        end else if (tap_write && upd_chan == 2'(c) && tap_write_idx == 4'(j)) begin
-          h_i[c][j] <= tap_new_i;
-          h_q[c][j] <= tap_new_q;
+        h_load[c][j] <= tap_wipe || (tap_write && upd_chan == 2'(c) && tap_write_idx == 4'(j));
+      end
+    end
+    h_wipe <= tap_wipe;
+    h_sum_i <= tap_sum_i;
+    h_sum_q <= tap_sum_q;
+  end
+
+  always_comb begin
+    h_data_i = h_sum_i > 23'sd32767 ? 16'sh7FFF : (h_sum_i < -23'sd32768 ? -16'sh8000 : h_sum_i[15:0]);
+    h_data_q = h_sum_q > 23'sd32767 ? 16'sh7FFF : (h_sum_q < -23'sd32768 ? -16'sh8000 : h_sum_q[15:0]);
+    if (h_wipe) begin
+      h_data_i = '0;
+      h_data_q = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (h_load[c][j]) begin
+          h_i[c][j] <= h_data_i;
+          h_q[c][j] <= h_data_q;
         end
       end
     end
   end
 
-  assign cur_h_i = h_i[chan];
-  assign cur_h_q = h_q[chan];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane_taps
-    assign lane_h[l*32 +: 32] = {cur_h_i[lane_tap[l*4 +: 4]], cur_h_q[lane_tap[l*4 +: 4]]};
-  end
-
-  // The tap update reads its old tap through the main port.
+  // TAP READS
+  // Every tap port is registered, with its channel and index given a cycle ahead.
+  // The tap update reads its old tap through the main port during its step cycle.
+  logic       step_valid;
+  logic [3:0] step_tap;
   logic [3:0] port_idx;
 
-  assign port_idx = tap_write ? tap_write_idx : main_tap;
-  assign main_h = {cur_h_i[port_idx], cur_h_q[port_idx]};
+  assign cur_h_i = h_i[chan];
+  assign cur_h_q = h_q[chan];
+  assign port_idx = step_valid ? step_tap : main_tap;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_h[l*32 +: 32] <= {cur_h_i[lane_tap[l*4 +: 4]], cur_h_q[lane_tap[l*4 +: 4]]};
+    end
+    main_h <= {cur_h_i[port_idx], cur_h_q[port_idx]};
+  end
 
   // NEW PI VALUES
+  // The lanes start each row sum at 64, so pi = sat16(rshr(acc, 7)) needs no adder here.
   logic signed [15:0] pi_new_i [2];
   logic signed [15:0] pi_new_q [2];
   logic signed [7:0]  pi_x_i [2];
@@ -79,17 +114,15 @@ module tdfe_gain_unit #(
     logic signed [27:0] acc_q;
     logic signed [20:0] round_i;
     logic signed [20:0] round_q;
-    logic [3:0]         row;
 
-    assign row = row_index[l*4 +: 4];
     assign acc_i = row_acc_i[l*28 +: 28];
     assign acc_q = row_acc_q[l*28 +: 28];
-    assign round_i = 21'((acc_i + 28'sd64) >>> 7);
-    assign round_q = 21'((acc_q + 28'sd64) >>> 7);
+    assign round_i = 21'(acc_i >>> 7);
+    assign round_q = 21'(acc_q >>> 7);
     assign pi_new_i[l] = round_i > 21'sd32767 ? 16'sh7FFF : (round_i < -21'sd32768 ? -16'sh8000 : round_i[15:0]);
     assign pi_new_q[l] = round_q > 21'sd32767 ? 16'sh7FFF : (round_q < -21'sd32768 ? -16'sh8000 : round_q[15:0]);
-    assign pi_x_i[l] = row_done[l] ? $signed(regressor[row*16+8 +: 8]) : 8'sd0;
-    assign pi_x_q[l] = row_done[l] ? $signed(regressor[row*16 +: 8]) : 8'sd0;
+    assign pi_x_i[l] = row_done[l] ? $signed(row_x[l*16+8 +: 8]) : 8'sd0;
+    assign pi_x_q[l] = row_done[l] ? $signed(row_x[l*16 +: 8]) : 8'sd0;
   end
 
   // PI FILE
@@ -236,12 +269,12 @@ module tdfe_gain_unit #(
       op_sel = OP_TAP;
       sel_a[0] = 17'(k_pair_i[tap_sel_odd]);
       sel_a[1] = 17'(k_pair_q[tap_sel_odd]);
-      sel_a[2] = 17'(k_pair_i[tap_sel_odd]);
-      sel_a[3] = 17'(k_pair_q[tap_sel_odd]);
+      sel_a[2] = 17'(k_pair_q[tap_sel_odd]);
+      sel_a[3] = 17'(k_pair_i[tap_sel_odd]);
       sel_b[0] = 17'(e_i);
       sel_b[1] = 17'(e_q);
-      sel_b[2] = 17'(e_q);
-      sel_b[3] = 17'(e_i);
+      sel_b[2] = 17'(e_i);
+      sel_b[3] = 17'(e_q);
     end
   end
 
@@ -341,9 +374,32 @@ module tdfe_gain_unit #(
     eg <= 6'(msb) - 6'sd24;
   end
 
+  // SHIFTS OF THE GAIN PRODUCTS
+  // K + 1 = E - 12 - eg scales k * conj(pi) in the lanes and K scales k * conj(e) here.
+  // Both are taken as right shifts of 21 - shift, clamped, which is all a scale needs.
+  logic signed [8:0] lane_amount;
+  logic signed [8:0] tap_amount;
+  logic [5:0]        tap_distance;
+  logic              tap_left;
+
+  assign lane_amount = 9'sd33 - 9'(exponent) + 9'(eg);
+  assign tap_amount = lane_amount + 9'sd1;
+
+  function automatic logic [5:0] clamp_distance(input logic signed [8:0] amount);
+    if (amount < 9'sd0) begin
+      return 6'd0;
+    end else if (amount > 9'sd55) begin
+      return 6'd55;
+    end
+    return amount[5:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (sweep_d[4]) begin
-      gain_shift <= 8'(exponent) - 8'sd12 - 8'(eg);
+      lane_distance <= clamp_distance(lane_amount);
+      lane_left <= lane_amount < 9'sd0;
+      tap_distance <= clamp_distance(tap_amount);
+      tap_left <= tap_amount < 9'sd0;
     end
   end
 
@@ -360,14 +416,17 @@ module tdfe_gain_unit #(
   );
 
   // GAINS
-  logic signed [16:0] k_round [4];
+  logic signed [16:0] k_floor [4];
   logic signed [15:0] k_sat [4];
   logic signed [15:0] k_i [16];
   logic signed [15:0] k_q [16];
 
+  // k = sat16(rshr(prod, 15)): the limits are decided on the floor, so the
+  // rounding carry only goes into 16 bits.
   for (genvar m = 0; m < 4; m++) begin : g_gain_round
-    assign k_round[m] = 17'((prod[m] + 34'sd16384) >>> 15);
-    assign k_sat[m] = k_round[m] > 17'sd32767 ? 16'sh7FFF : (k_round[m] < -17'sd32768 ? -16'sh8000 : k_round[m][15:0]);
+    assign k_floor[m] = prod[m][31:15];
+    assign k_sat[m] = k_floor[m] >= 17'sd32767 ? 16'sh7FFF
+                    : (k_floor[m] < -17'sd32768 ? -16'sh8000 : k_floor[m][15:0] + 16'(prod[m][14]));
   end
 
   always_ff @(posedge clk) begin
@@ -383,51 +442,91 @@ module tdfe_gain_unit #(
     end
   end
 
+  // The lane ports are registered. A gain pair formed in this cycle is passed on
+  // directly, since the first update reads it in the next.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_gains
-    assign lane_k[l*32 +: 32] = {k_i[lane_k_row[l*4 +: 4]], k_q[lane_k_row[l*4 +: 4]]};
-    assign lane_pi[l*32 +: 32] = {pi_i[lane_pi_col[l*4 +: 4]], pi_q[lane_pi_col[l*4 +: 4]]};
+    logic [3:0] k_row;
+    logic [3:0] pi_col;
+
+    assign k_row = lane_k_row[l*4 +: 4];
+    assign pi_col = lane_pi_col[l*4 +: 4];
+
+    always_ff @(posedge clk) begin
+      if (prod_kind == OP_GAIN && k_row[3:1] == prod_pair) begin
+        lane_k[l*32 +: 32] <= k_row[0] ? {k_sat[2], k_sat[3]} : {k_sat[0], k_sat[1]};
+      end else begin
+        lane_k[l*32 +: 32] <= {k_i[k_row], k_q[k_row]};
+      end
+      lane_pi[l*32 +: 32] <= {pi_i[pi_col], pi_q[pi_col]};
+    end
+  end
+
+  // PAIR SUMS
+  // The pair sums serve the error and the tap step, whose products are ordered alike.
+  // Each 33-bit sum takes two cycles: the halves first, then the carry into the upper half.
+  logic [17:0]        half_low_i;
+  logic [17:0]        half_low_q;
+  logic [15:0]        half_high_i;
+  logic [15:0]        half_high_q;
+  logic signed [32:0] pair_i;
+  logic signed [32:0] pair_q;
+  logic [16:0]        minus_low;
+
+  assign minus_low = ~prod[3][16:0];
+
+  always_ff @(posedge clk) begin
+    half_low_i <= 18'(prod[0][16:0]) + 18'(prod[1][16:0]);
+    half_low_q <= 18'(prod[2][16:0]) + 18'(minus_low) + 18'd1;
+    half_high_i <= prod[0][32:17] + prod[1][32:17];
+    half_high_q <= prod[2][32:17] + ~prod[3][32:17];
+    pair_i <= {half_high_i + 16'(half_low_i[17]), half_low_i[16:0]};
+    pair_q <= {half_high_q + 16'(half_low_q[17]), half_low_q[16:0]};
   end
 
   // ERROR
-  logic signed [32:0] err_prod_i;
-  logic signed [32:0] err_prod_q;
-  logic signed [26:0] err_round_i;
-  logic signed [26:0] err_round_q;
+  // e = sat16(z - rshr(sum, 6)) takes the rounding bit as the carry of one subtraction.
+  logic               err_half_valid;
+  logic               err_sum_valid;
+  logic               err_valid;
   logic signed [27:0] err_i;
   logic signed [27:0] err_q;
 
-  assign err_prod_i = 33'(prod[0]) + 33'(prod[1]);
-  assign err_prod_q = 33'(prod[2]) - 33'(prod[3]);
-  assign err_round_i = 27'((err_prod_i + 33'sd32) >>> 6);
-  assign err_round_q = 27'((err_prod_q + 33'sd32) >>> 6);
-  assign err_i = 28'($signed(z_in[31:16])) - 28'(err_round_i);
-  assign err_q = 28'($signed(z_in[15:0])) - 28'(err_round_q);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_half_valid <= 1'b0;
+      err_sum_valid <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      err_half_valid <= prod_kind == OP_ERROR;
+      err_sum_valid <= err_half_valid;
+      err_valid <= err_sum_valid;
+    end
+    if (err_sum_valid) begin
+      err_i <= 28'($signed(z_in[31:16])) + ~28'(pair_i >>> 6) + 28'(!pair_i[5]);
+      err_q <= 28'($signed(z_in[15:0])) + ~28'(pair_q >>> 6) + 28'(!pair_q[5]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (prod_kind == OP_ERROR) begin
+    if (err_valid) begin
       e_i <= err_i > 28'sd32767 ? 16'sh7FFF : (err_i < -28'sd32768 ? -16'sh8000 : err_i[15:0]);
       e_q <= err_q > 28'sd32767 ? 16'sh7FFF : (err_q < -28'sd32768 ? -16'sh8000 : err_q[15:0]);
     end
   end
 
   // TAP UPDATE
-  logic signed [32:0] step_prod_i;
-  logic signed [32:0] step_prod_q;
-  logic               step_valid;
-  logic [3:0]         step_tap;
   logic signed [21:0] step_scaled_i;
   logic signed [21:0] step_scaled_q;
   logic signed [21:0] step_i;
   logic signed [21:0] step_q;
+  logic               half_valid;
+  logic [3:0]         half_tap;
   logic               write_valid;
   logic [3:0]         write_tap;
-  logic signed [22:0] tap_sum_i;
-  logic signed [22:0] tap_sum_q;
 
   always_ff @(posedge clk) begin
-    step_prod_i <= 33'(prod[0]) + 33'(prod[1]);
-    step_prod_q <= 33'(prod[3]) - 33'(prod[2]);
-    step_tap <= prod_tap;
+    half_tap <= prod_tap;
+    step_tap <= half_tap;
     step_i <= step_scaled_i;
     step_q <= step_scaled_q;
     write_tap <= step_tap;
@@ -435,31 +534,33 @@ module tdfe_gain_unit #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      half_valid <= 1'b0;
       step_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      step_valid <= prod_kind == OP_TAP;
+      half_valid <= prod_kind == OP_TAP;
+      step_valid <= half_valid;
       write_valid <= step_valid;
     end
   end
 
   tdfe_rls_scale u_tap_scale_i (
-    .value  (step_prod_i),
-    .shift  (gain_shift - 8'sd1),
-    .result (step_scaled_i)
+    .value    (pair_i),
+    .distance (tap_distance),
+    .left     (tap_left),
+    .result   (step_scaled_i)
   );
 
   tdfe_rls_scale u_tap_scale_q (
-    .value  (step_prod_q),
-    .shift  (gain_shift - 8'sd1),
-    .result (step_scaled_q)
+    .value    (pair_q),
+    .distance (tap_distance),
+    .left     (tap_left),
+    .result   (step_scaled_q)
   );
 
   assign tap_write = write_valid;
   assign tap_write_idx = write_tap;
   assign tap_sum_i = 23'($signed(main_h[31:16])) + 23'(step_i);
   assign tap_sum_q = 23'($signed(main_h[15:0])) + 23'(step_q);
-  assign tap_new_i = tap_sum_i > 23'sd32767 ? 16'sh7FFF : (tap_sum_i < -23'sd32768 ? -16'sh8000 : tap_sum_i[15:0]);
-  assign tap_new_q = tap_sum_q > 23'sd32767 ? 16'sh7FFF : (tap_sum_q < -23'sd32768 ? -16'sh8000 : tap_sum_q[15:0]);
 
 endmodule

@@ -51,8 +51,8 @@ module tdfe_rls #(
   localparam int SWEEP_LANES = LANES >= 2 ? 2 : 1;
   localparam int PX_CYCLES = 256 / SWEEP_LANES;
   localparam int UPD_OPS = 136 / SWEEP_LANES;
-  localparam int UPD_FIRST = PX_CYCLES + 15;
-  localparam int CHAN_CYCLES = UPD_FIRST + UPD_OPS + 4;
+  localparam int UPD_FIRST = PX_CYCLES + 16;
+  localparam int CHAN_CYCLES = UPD_FIRST + UPD_OPS + 5;
   localparam int LAST_CYCLE = CHAN_CYCLES + 6;
   localparam int SLOTS = (16 + LANES - 1) / LANES;
   localparam int E_START = 4;
@@ -130,9 +130,12 @@ module tdfe_rls #(
   localparam logic [16*2*8*11-1:0] ROWS = row_table();
 
   // CONFIGURATION
-  // The block values hold for the whole block, and are used directly because this
-  // clock may stop between passes.
+  // The block values hold for the whole block, and the initial exponent is used
+  // directly because this clock may stop between passes. The forgetting factor is
+  // registered, since it is first used after the P initialization.
+  logic [3:0]        forget_clamp;
   logic [3:0]        forget;
+  logic [3:0]        lambda_shift;
   logic signed [6:0] exp_init;
   logic signed [7:0] pinit;
 
@@ -140,11 +143,11 @@ module tdfe_rls #(
 
   always_comb begin
     if (blk_forget < 4'd2) begin
-      forget = 4'd2;
+      forget_clamp = 4'd2;
     end else if (blk_forget > 4'd10) begin
-      forget = 4'd10;
+      forget_clamp = 4'd10;
     end else begin
-      forget = blk_forget;
+      forget_clamp = blk_forget;
     end
     if (pinit < -8'sd24) begin
       exp_init = -7'sd24;
@@ -153,6 +156,11 @@ module tdfe_rls #(
     end else begin
       exp_init = 7'(pinit);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    forget <= forget_clamp;
+    lambda_shift <= forget_clamp - 4'd1;
   end
 
   // CONTROL
@@ -176,7 +184,7 @@ module tdfe_rls #(
   assign last_init = chan == 2'd3 && init_idx == 7'd67;
   assign chan_end = cnt == 9'(CHAN_CYCLES - 1) && chan != 2'd3;
   assign last_update = cnt == 9'(LAST_CYCLE - 1) && chan == 2'd3;
-  assign cancel_end = cnt == 9'(4*SLOTS + 7);
+  assign cancel_end = cnt == 9'(4*SLOTS + 10);
 
   always_ff @(posedge clk) begin
     if (rst_ctl) begin
@@ -255,6 +263,7 @@ module tdfe_rls #(
 
   // REGRESSORS
   logic [15:0] x [4][16];
+  logic [15:0] x_sel [16];
   logic [15:0] x_main_q;
   logic [3:0]  jm [4];
 
@@ -400,22 +409,18 @@ module tdfe_rls #(
     chan_d3 <= chan_d2;
   end
 
+  assign x_sel = x[chan_d2];
+
   // CHANNEL SELECT
-  // While idle the tap port of lane 0 serves h_rd, one cycle after the request, so
-  // that no path runs from the h_rd inputs into the tap registers.
-  logic [1:0]   chan_sel;
-  logic [3:0]   h_rd_idx_q;
-  logic [3:0]   main_tap;
-  logic [255:0] regressor;
+  // The tap ports are registered and take their channel and indices a cycle
+  // ahead. While idle the tap port of lane 0 serves h_rd.
+  logic [1:0]  chan_sel;
+  logic [3:0]  main_tap;
+
+  assign chan_sel = state == IDLE ? h_rd_chan : chan_d2;
 
   always_ff @(posedge clk) begin
-    chan_sel <= state == IDLE ? h_rd_chan : chan_d2;
-    h_rd_idx_q <= h_rd_idx;
-    main_tap <= jm[chan_d2];
-  end
-
-  for (genvar j = 0; j < 16; j++) begin : g_regressor
-    assign regressor[j*16 +: 16] = x[chan_sel][j];
+    main_tap <= jm[chan_d1];
   end
 
   // LANES
@@ -430,10 +435,14 @@ module tdfe_rls #(
   logic [LANES-1:0]    lane_p_valid;
   logic [LANES*32-1:0] lane_p_new;
   logic [LANES-1:0]    lane_p_first;
-  logic signed [7:0]   gain_shift;
+  logic [5:0]          scale_distance;
+  logic                scale_left;
   logic signed [1:0]   pending_hold;
   logic                old_bank [LANES];
 
+  // Every operand source of a lane is a register, addressed a cycle ahead. The
+  // regressors are never written while the lanes run, and lane 0 serves h_rd
+  // whenever it has no cancellation to do.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [31:0]        p_read;
     logic [31:0]        p_old;
@@ -443,11 +452,14 @@ module tdfe_rls #(
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
 
-    assign lane_tap[l*4 +: 4] = (l == 0 && state == IDLE) ? h_rd_idx_q : cmd_d3[l].a_idx;
-    assign lane_k_row[l*4 +: 4] = cmd_d3[l].a_idx;
-    assign lane_pi_col[l*4 +: 4] = cmd_d3[l].b_idx;
+    always_ff @(posedge clk) begin
+      x_b <= x_sel[cmd_d2[l].b_idx];
+    end
+
+    assign lane_tap[l*4 +: 4] = (l == 0 && !cmd_d2[l].cancel) ? h_rd_idx : cmd_d2[l].a_idx;
+    assign lane_k_row[l*4 +: 4] = cmd_d2[l].a_idx;
+    assign lane_pi_col[l*4 +: 4] = cmd_d2[l].b_idx;
     assign p_read = cmd_d3[l].bank ? p1_rd_data : p0_rd_data;
-    assign x_b = regressor[cmd_d3[l].b_idx*16 +: 16];
 
     always_comb begin
       if (cmd_d3[l].update) begin
@@ -477,13 +489,15 @@ module tdfe_rls #(
       .op_form      (cmd_d3[l].form),
       .op_update    (cmd_d3[l].update),
       .op_first     (cmd_d3[l].first),
+      .op_round     (!cmd_d3[l].update && !cmd_d3[l].cancel),
       .op_diag      (cmd_d3[l].diag),
       .a_i          (a_i),
       .a_q          (a_q),
       .b_i          (b_i),
       .b_q          (b_q),
-      .gain_shift   (gain_shift),
-      .forget       (forget),
+      .scale_distance (scale_distance),
+      .scale_left   (scale_left),
+      .lambda_shift (lambda_shift),
       .pending      (pending_hold),
       .p_old        (p_old),
       .acc_i        (lane_acc_i[l*28 +: 28]),
@@ -495,27 +509,27 @@ module tdfe_rls #(
   end
 
   // UPDATE READ AND WRITE-BACK ADDRESSES
-  // The stored entry is read four cycles after its command so that it meets the
+  // The stored entry is read five cycles after its command so that it meets the
   // lane at the divide-by-lambda stage, and its address follows it to the write.
-  logic       upd_valid_d [LANES][4:8];
-  logic       upd_bank_d [LANES][4:8];
-  logic [8:0] upd_addr_d [LANES][4:8];
+  logic       upd_valid_d [LANES][4:9];
+  logic       upd_bank_d [LANES][4:9];
+  logic [8:0] upd_addr_d [LANES][4:9];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (rst_ctl) begin
-        for (int s = 4; s <= 8; s++) begin
+        for (int s = 4; s <= 9; s++) begin
           upd_valid_d[l][s] <= 1'b0;
         end
       end else begin
         upd_valid_d[l][4] <= cmd_d3[l].valid & cmd_d3[l].update;
-        for (int s = 5; s <= 8; s++) begin
+        for (int s = 5; s <= 9; s++) begin
           upd_valid_d[l][s] <= upd_valid_d[l][s-1];
         end
       end
       upd_bank_d[l][4] <= cmd_d3[l].bank;
       upd_addr_d[l][4] <= cmd_d3[l].addr;
-      for (int s = 5; s <= 8; s++) begin
+      for (int s = 5; s <= 9; s++) begin
         upd_bank_d[l][s] <= upd_bank_d[l][s-1];
         upd_addr_d[l][s] <= upd_addr_d[l][s-1];
       end
@@ -523,7 +537,7 @@ module tdfe_rls #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_old_bank
-    assign old_bank[l] = upd_bank_d[l][7];
+    assign old_bank[l] = upd_bank_d[l][8];
   end
 
   // P READ PORTS
@@ -542,8 +556,8 @@ module tdfe_rls #(
             p0_rd_en <= 1'b1;
           end
         end
-        if (upd_valid_d[l][4]) begin
-          if (upd_bank_d[l][4]) begin
+        if (upd_valid_d[l][5]) begin
+          if (upd_bank_d[l][5]) begin
             p1_rd_en <= 1'b1;
           end else begin
             p0_rd_en <= 1'b1;
@@ -562,11 +576,11 @@ module tdfe_rls #(
           p0_rd_addr <= cmd[l].addr;
         end
       end
-      if (upd_valid_d[l][4]) begin
-        if (upd_bank_d[l][4]) begin
-          p1_rd_addr <= upd_addr_d[l][4];
+      if (upd_valid_d[l][5]) begin
+        if (upd_bank_d[l][5]) begin
+          p1_rd_addr <= upd_addr_d[l][5];
         end else begin
-          p0_rd_addr <= upd_addr_d[l][4];
+          p0_rd_addr <= upd_addr_d[l][5];
         end
       end
     end
@@ -602,8 +616,8 @@ module tdfe_rls #(
       wr_update[1] <= 1'b0;
       wr_first <= 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        if (lane_p_valid[l] && upd_valid_d[l][8]) begin
-          if (upd_bank_d[l][8]) begin
+        if (lane_p_valid[l] && upd_valid_d[l][9]) begin
+          if (upd_bank_d[l][9]) begin
             p1_wr_en <= 1'b1;
             wr_update[1] <= 1'b1;
           end else begin
@@ -626,12 +640,12 @@ module tdfe_rls #(
       p1_wr_data <= init_one[1] ? 32'h4000_0000 : 32'h0;
     end
     for (int l = 0; l < LANES; l++) begin
-      if (lane_p_valid[l] && upd_valid_d[l][8]) begin
-        if (upd_bank_d[l][8]) begin
-          p1_wr_addr <= upd_addr_d[l][8];
+      if (lane_p_valid[l] && upd_valid_d[l][9]) begin
+        if (upd_bank_d[l][9]) begin
+          p1_wr_addr <= upd_addr_d[l][9];
           p1_wr_data <= lane_p_new[l*32 +: 32];
         end else begin
-          p0_wr_addr <= upd_addr_d[l][8];
+          p0_wr_addr <= upd_addr_d[l][9];
           p0_wr_data <= lane_p_new[l*32 +: 32];
         end
       end
@@ -673,27 +687,27 @@ module tdfe_rls #(
   end
 
   // ROW AND CHANNEL EVENTS AFTER THE LANES
-  logic [LANES-1:0]   row_done_d [4:7];
-  logic [LANES*4-1:0] row_index_d [4:7];
-  logic               sweep_end_d [4:7];
-  logic               z_event_d [1:8];
-  logic [1:0]         z_chan_d [1:8];
-  logic               end_event_d [1:10];
-  logic [1:0]         end_chan_d [1:10];
+  logic [LANES-1:0]   row_done_d [4:8];
+  logic [LANES*4-1:0] row_index_d [4:8];
+  logic               sweep_end_d [4:8];
+  logic               z_event_d [1:9];
+  logic [1:0]         z_chan_d [1:9];
+  logic               end_event_d [1:11];
+  logic [1:0]         end_chan_d [1:11];
   logic               end_event;
 
   assign end_event = state == UPDATE && cnt == 9'(UPD_FIRST + UPD_OPS - 1);
 
   always_ff @(posedge clk) begin
     if (rst_ctl) begin
-      for (int s = 4; s <= 7; s++) begin
+      for (int s = 4; s <= 8; s++) begin
         row_done_d[s] <= '0;
         sweep_end_d[s] <= 1'b0;
       end
-      for (int s = 1; s <= 8; s++) begin
+      for (int s = 1; s <= 9; s++) begin
         z_event_d[s] <= 1'b0;
       end
-      for (int s = 1; s <= 10; s++) begin
+      for (int s = 1; s <= 11; s++) begin
         end_event_d[s] <= 1'b0;
       end
     end else begin
@@ -701,83 +715,124 @@ module tdfe_rls #(
         row_done_d[4][l] <= cmd_d3[l].valid && cmd_d3[l].last;
       end
       sweep_end_d[4] <= cmd_d3[0].sweep_end;
-      for (int s = 5; s <= 7; s++) begin
+      for (int s = 5; s <= 8; s++) begin
         row_done_d[s] <= row_done_d[s-1];
         sweep_end_d[s] <= sweep_end_d[s-1];
       end
       z_event_d[1] <= z_event;
-      for (int s = 2; s <= 8; s++) begin
+      for (int s = 2; s <= 9; s++) begin
         z_event_d[s] <= z_event_d[s-1];
       end
       end_event_d[1] <= end_event;
-      for (int s = 2; s <= 10; s++) begin
+      for (int s = 2; s <= 11; s++) begin
         end_event_d[s] <= end_event_d[s-1];
       end
     end
     for (int l = 0; l < LANES; l++) begin
       row_index_d[4][l*4 +: 4] <= cmd_d3[l].a_idx;
     end
-    for (int s = 5; s <= 7; s++) begin
+    for (int s = 5; s <= 8; s++) begin
       row_index_d[s] <= row_index_d[s-1];
     end
     z_chan_d[1] <= chan;
     end_chan_d[1] <= chan;
-    for (int s = 2; s <= 8; s++) begin
+    for (int s = 2; s <= 9; s++) begin
       z_chan_d[s] <= z_chan_d[s-1];
     end
-    for (int s = 2; s <= 10; s++) begin
+    for (int s = 2; s <= 11; s++) begin
       end_chan_d[s] <= end_chan_d[s-1];
     end
   end
 
   // CANCELLED SAMPLES
-  logic signed [23:0] cancel_round_i;
-  logic signed [23:0] cancel_round_q;
+  // The lane sums are copied, then added, and z = y - rshr(sum, 6) is formed in
+  // the third cycle, with the rounding bit as the subtraction's carry.
+  logic signed [27:0] z_part_i [LANES];
+  logic signed [27:0] z_part_q [LANES];
+  logic [31:0]        z_part_y;
+  logic [1:0]         z_part_chan;
+  logic               z_part_valid;
+  logic signed [29:0] sum_i;
+  logic signed [29:0] sum_q;
+  logic signed [29:0] z_sum_i;
+  logic signed [29:0] z_sum_q;
+  logic [31:0]        z_y;
+  logic [1:0]         z_sum_chan;
+  logic               z_sum_valid;
+  logic signed [23:0] cancel_floor_i;
+  logic signed [23:0] cancel_floor_q;
   logic signed [24:0] z_full_i;
   logic signed [24:0] z_full_q;
   logic [31:0]        z_save [4];
   logic [31:0]        hm_buf [4];
   logic [31:0]        main_h;
-  logic signed [29:0] sum_i;
-  logic signed [29:0] sum_q;
-  logic [31:0]        y_cur;
-  logic [1:0]         z_chan_now;
+
+  always_ff @(posedge clk) begin
+    if (rst_ctl) begin
+      z_part_valid <= 1'b0;
+    end else begin
+      z_part_valid <= z_event_d[8];
+    end
+    if (z_event_d[8]) begin
+      for (int l = 0; l < LANES; l++) begin
+        z_part_i[l] <= lane_acc_i[l*28 +: 28];
+        z_part_q[l] <= lane_acc_q[l*28 +: 28];
+      end
+      z_part_y <= y_q[z_chan_d[8]];
+      z_part_chan <= z_chan_d[8];
+    end
+  end
 
   always_comb begin
     sum_i = '0;
     sum_q = '0;
     for (int l = 0; l < LANES; l++) begin
-      sum_i = sum_i + 30'($signed(lane_acc_i[l*28 +: 28]));
-      sum_q = sum_q + 30'($signed(lane_acc_q[l*28 +: 28]));
+      sum_i = sum_i + 30'(z_part_i[l]);
+      sum_q = sum_q + 30'(z_part_q[l]);
     end
   end
 
-  assign z_chan_now = z_chan_d[7];
-  assign y_cur = y_q[z_chan_now];
-  assign cancel_round_i = 24'((sum_i + 30'sd32) >>> 6);
-  assign cancel_round_q = 24'((sum_q + 30'sd32) >>> 6);
-  assign z_full_i = 25'($signed(y_cur[31:16])) - 25'(cancel_round_i);
-  assign z_full_q = 25'($signed(y_cur[15:0])) - 25'(cancel_round_q);
+  always_ff @(posedge clk) begin
+    if (rst_ctl) begin
+      z_sum_valid <= 1'b0;
+    end else begin
+      z_sum_valid <= z_part_valid;
+    end
+    if (z_part_valid) begin
+      z_sum_i <= sum_i;
+      z_sum_q <= sum_q;
+      z_y <= z_part_y;
+      z_sum_chan <= z_part_chan;
+    end
+  end
+
+  assign cancel_floor_i = 24'(z_sum_i >>> 6);
+  assign cancel_floor_q = 24'(z_sum_q >>> 6);
+  assign z_full_i = 25'($signed(z_y[31:16])) + ~25'(cancel_floor_i) + 25'(!z_sum_i[5]);
+  assign z_full_q = 25'($signed(z_y[15:0])) + ~25'(cancel_floor_q) + 25'(!z_sum_q[5]);
 
   always_ff @(posedge clk) begin
     if (rst_ctl) begin
       z_valid <= 1'b0;
     end else begin
-      z_valid <= z_event_d[7];
+      z_valid <= z_sum_valid;
     end
-    if (z_event_d[7]) begin
+    if (z_sum_valid) begin
       z_val[31:16] <= z_full_i > 25'sd32767 ? 16'h7FFF : (z_full_i < -25'sd32768 ? 16'h8000 : z_full_i[15:0]);
       z_val[15:0] <= z_full_q > 25'sd32767 ? 16'h7FFF : (z_full_q < -25'sd32768 ? 16'h8000 : z_full_q[15:0]);
-      z_chan <= z_chan_now;
-      hm_val <= hm_buf[z_chan_now];
+      z_chan <= z_sum_chan;
+      hm_val <= hm_buf[z_sum_chan];
     end
   end
 
   // z of each channel for its error
+  logic [31:0] z_cur;
+
   always_ff @(posedge clk) begin
     if (z_valid) begin
       z_save[z_chan] <= z_val;
     end
+    z_cur <= z_save[chan_d3];
   end
 
   // main tap of each channel
@@ -798,7 +853,7 @@ module tdfe_rls #(
   logic              any_mid;
   logic              any_nonzero;
 
-  assign end_chan = end_chan_d[10];
+  assign end_chan = end_chan_d[11];
   assign any_big = flag_big;
   assign any_mid = flag_mid;
   assign any_nonzero = flag_nonzero;
@@ -826,76 +881,97 @@ module tdfe_rls #(
       end else if (state == INIT && init_idx == 7'd0 && chan == 2'd0) begin
         exponent[c] <= exp_init;
         pending[c] <= '0;
-      end else if (end_event_d[10] && end_chan == 2'(c)) begin
+      end else if (end_event_d[11] && end_chan == 2'(c)) begin
         exponent[c] <= exp_next;
         pending[c] <= pend_next;
       end
     end
   end
 
+  // exponent of the channel being updated, for the gain unit
+  logic signed [6:0] exp_upd;
+
   always_ff @(posedge clk) begin
     if (state == UPDATE && cnt == 9'(UPD_FIRST)) begin
       pending_hold <= pending[chan];
     end
+    exp_upd <= exponent[chan];
   end
 
   always_ff @(posedge clk) begin
     if (rst_ctl) begin
       upd_done <= 1'b0;
     end else begin
-      upd_done <= end_event_d[10] && end_chan == 2'd3;
+      upd_done <= end_event_d[11] && end_chan == 2'd3;
     end
   end
 
   // GAIN UNIT
-  // Rows complete only on the two sweep lanes.
+  // Rows complete only on the two sweep lanes. The regressor entry of each
+  // completing row is read one cycle ahead, and the error starts at E_START.
   logic [1:0]  sweep_row_done;
   logic [7:0]  sweep_row_index;
+  logic [7:0]  sweep_row_ahead;
   logic [55:0] sweep_acc_i;
   logic [55:0] sweep_acc_q;
+  logic [31:0] row_x;
+  logic        e_start;
 
   if (LANES == 1) begin : g_one_sweep_lane
-    assign sweep_row_done = {1'b0, row_done_d[7][0]};
-    assign sweep_row_index = {4'd0, row_index_d[7][3:0]};
+    assign sweep_row_done = {1'b0, row_done_d[8][0]};
+    assign sweep_row_index = {4'd0, row_index_d[8][3:0]};
+    assign sweep_row_ahead = {4'd0, row_index_d[7][3:0]};
     assign sweep_acc_i = {28'd0, lane_acc_i[27:0]};
     assign sweep_acc_q = {28'd0, lane_acc_q[27:0]};
   end else begin : g_two_sweep_lanes
-    assign sweep_row_done = row_done_d[7][1:0];
-    assign sweep_row_index = row_index_d[7][7:0];
+    assign sweep_row_done = row_done_d[8][1:0];
+    assign sweep_row_index = row_index_d[8][7:0];
+    assign sweep_row_ahead = row_index_d[7][7:0];
     assign sweep_acc_i = lane_acc_i[55:0];
     assign sweep_acc_q = lane_acc_q[55:0];
+  end
+
+  always_ff @(posedge clk) begin
+    row_x[15:0] <= x_sel[sweep_row_ahead[3:0]];
+    row_x[31:16] <= x_sel[sweep_row_ahead[7:4]];
+    if (rst_ctl) begin
+      e_start <= 1'b0;
+    end else begin
+      e_start <= state == UPDATE && cnt == 9'(E_START - 1);
+    end
   end
 
   tdfe_gain_unit #(
     .LANES (LANES)
   ) u_gain (
-    .clk         (clk),
-    .rst         (rst_ctl),
-    .rst_dp      (rst_dp),
-    .tap_clear   (state == INIT && init_idx == 7'd0 && chan == 2'd0),
-    .chan        (chan_sel),
-    .upd_chan    (chan),
-    .lane_tap    (lane_tap),
-    .lane_h      (lane_h),
-    .main_tap    (main_tap),
-    .main_h      (main_h),
-    .regressor   (regressor),
-    .e_start     (state == UPDATE && cnt == 9'(E_START)),
-    .z_in        (z_save[chan_sel]),
-    .x_main      (x_main_q),
-    .g_clear     (state == UPDATE && cnt == 9'd0),
-    .row_done    (sweep_row_done),
-    .row_index   (sweep_row_index),
-    .row_acc_i   (sweep_acc_i),
-    .row_acc_q   (sweep_acc_q),
-    .sweep_done  (sweep_end_d[7]),
-    .exponent    (exponent[chan]),
-    .forget      (forget),
-    .lane_k_row  (lane_k_row),
-    .lane_k      (lane_k),
-    .lane_pi_col (lane_pi_col),
-    .lane_pi     (lane_pi),
-    .gain_shift  (gain_shift)
+    .clk           (clk),
+    .rst           (rst_ctl),
+    .rst_dp        (rst_dp),
+    .tap_clear     (state == INIT && init_idx == 7'd0 && chan == 2'd0),
+    .chan          (chan_sel),
+    .upd_chan      (chan),
+    .lane_tap      (lane_tap),
+    .lane_h        (lane_h),
+    .main_tap      (main_tap),
+    .main_h        (main_h),
+    .row_x         (row_x),
+    .e_start       (e_start),
+    .z_in          (z_cur),
+    .x_main        (x_main_q),
+    .g_clear       (state == UPDATE && cnt == 9'd0),
+    .row_done      (sweep_row_done),
+    .row_index     (sweep_row_index),
+    .row_acc_i     (sweep_acc_i),
+    .row_acc_q     (sweep_acc_q),
+    .sweep_done    (sweep_end_d[8]),
+    .exponent      (exp_upd),
+    .forget        (forget),
+    .lane_k_row    (lane_k_row),
+    .lane_k        (lane_k),
+    .lane_pi_col   (lane_pi_col),
+    .lane_pi       (lane_pi),
+    .lane_distance (scale_distance),
+    .lane_left     (scale_left)
   );
 
   assign h_rd_val = lane_h[31:0];

@@ -1,7 +1,8 @@
 // Power-of-two scaling with round half up, clamped to the range that can still change a 16-bit result.
 module tdfe_rls_scale (
   input  logic signed [32:0] value,
-  input  logic signed [7:0]  shift,
+  input  logic [5:0]         distance,      // 21 - shift, clamped to 0..55
+  input  logic               left,          // 21 - shift below 0
   output logic signed [21:0] result
 );
 
@@ -10,40 +11,27 @@ module tdfe_rls_scale (
   localparam logic signed [21:0] LOW = -22'sh200000;
 
   // One right shift of value * 2^22 covers both directions: by 21 - shift it
-  // gives value * 2^(shift+1) floored, whose half rounded down is the result.
-  logic signed [8:0]  amount;
-  logic [5:0]         distance;
+  // gives value * 2^(shift+1) floored. Half of it, rounded up, is the result, and
+  // the limits are decided before the rounding carry is added.
   logic signed [54:0] wide;
-  logic signed [23:0] twice;
   logic               over;
-  logic signed [22:0] half;
-
-  assign amount = 9'sd21 - 9'(shift);
-
-  always_comb begin
-    if (amount < 9'sd0) begin
-      distance = 6'd0;
-    end else if (amount > 9'sd55) begin
-      distance = 6'd55;
-    end else begin
-      distance = amount[5:0];
-    end
-  end
+  logic signed [22:0] half_floor;
+  logic               half_round;
 
   assign wide = $signed({value, 22'd0}) >>> distance;
-  assign over = (amount < 9'sd0 && value != '0) || (wide[54:23] != {32{wide[54]}});
-  assign twice = wide[23:0];
-  assign half = 23'((25'(twice) + 25'sd1) >>> 1);
+  assign over = (left && value != '0) || (wide[54:23] != {32{wide[54]}});
+  assign half_floor = wide[23:1];
+  assign half_round = wide[0];
 
   always_comb begin
     if (over) begin
       result = value[32] ? LOW : HIGH;
-    end else if (half > 23'(HIGH)) begin
+    end else if (half_floor >= 23'(HIGH)) begin
       result = HIGH;
-    end else if (half < 23'(LOW)) begin
+    end else if (half_floor < 23'(LOW)) begin
       result = LOW;
     end else begin
-      result = half[21:0];
+      result = half_floor[21:0] + 22'(half_round);
     end
   end
 
