@@ -136,6 +136,7 @@ module lofoten_tdfe_tb;
   logic [23:0] case_config   [CASES][5];
   logic [7:0]  case_samples  [CASES][FRAME_BYTES];
   logic        case_pilot    [CASES][SYMBOLS];
+  logic        case_bits     [CASES][LLRS];
   logic [7:0]  case_apriori  [CASES][4][LLRS];
   logic [7:0]  case_ext      [CASES][4][LLRS];
   logic [31:0] case_snapshot [CASES][512];
@@ -156,6 +157,7 @@ module lofoten_tdfe_tb;
     logic [23:0] config_words [5];
     logic [7:0]  bytes        [FRAME_BYTES];
     logic [3:0]  flags        [SYMBOLS];
+    logic [3:0]  bits         [LLRS];
     logic [7:0]  llrs         [LLRS];
     logic [31:0] words        [512];
     logic [31:0] tap_words    [64];
@@ -167,6 +169,9 @@ module lofoten_tdfe_tb;
     $readmemh({path, "config"}, config_words);
     $readmemh({path, "samples"}, bytes);
     $readmemh({path, "pilots"}, flags);
+    $readmemh({path, "bits"}, bits);
+    foreach (bits[i])
+      case_bits[id][i] = bits[i][0];
     $readmemh({path, "snapshot"}, words);
     foreach (words[i])
       case_snapshot[id][i] = words[i];
@@ -322,6 +327,27 @@ module lofoten_tdfe_tb;
     expect_step = STEP_APRIORI;
   endtask
 
+  // TRAINING SYMBOLS
+  // Without a phase reference pass 1 can lock to a rotated channel and send every LLR with the
+  // wrong sign while matching a model written from the same rules. The signs of the pass-1 LLRs on
+  // data symbols are therefore also held against the bits that were sent.
+  task automatic check_training(input int id);
+    int errors;
+    int data_bits;
+    errors = 0;
+    data_bits = 0;
+    for (int i = 0; i < LLRS; i++)
+      if (!case_pilot[id][i / 2]) begin
+        data_bits++;
+        if (rx_llr[i][7] != case_bits[id][i])
+          errors++;
+      end
+    if (errors * 10 > data_bits)
+      fail($sformatf("%s pass 1: %0d of %0d data bits decided wrong", case_name(id), errors, data_bits));
+    else
+      note($sformatf("%s pass 1: %0d of %0d data bits decided wrong", case_name(id), errors, data_bits));
+  endtask
+
   task automatic take_out_llr(input logic [7:0] data);
     logic [7:0] expected;
     out_total++;
@@ -346,6 +372,8 @@ module lofoten_tdfe_tb;
     end
     out_count++;
     if (out_count == LLRS) begin
+      if (block_pass == 1 && block_compare_limit == LLRS)
+        check_training(block_case);
       if (pass_mismatches > 0)
         fail($sformatf("%s pass %0d: %0d of %0d compared LLRs differ", case_name(block_case), block_pass,
                        pass_mismatches, block_compare_limit));

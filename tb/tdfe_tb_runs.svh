@@ -113,11 +113,8 @@
     // memory window after the last pass
     for (int address = 0; address < 64; address++)
       check_memory(CASE_A, 2, address);
-    for (int c = 0; c < 4; c++)
-      for (int j = 0; j < 16; j += 5) begin
-        check_memory(CASE_A, 0, (7 << 6) | (c << 4) | j);
-        check_memory(CASE_A, 0, (c << 6) | (c << 4) | (15 - j));
-      end
+    for (int address = 0; address < 512; address++)
+      check_memory(CASE_A, 0, address);
     for (int c = 0; c < 4; c++)
       for (int d = 0; d < 64; d += 13) begin
         check_memory(CASE_A, 1, (c << 6) | d);
