@@ -54,6 +54,9 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16
 
 synthesize -stages $out_dir/stages
 
+# The equivalence check needs the hints on gated registers beside the stages.
+write_hints $out_dir/hints
+
 # RESULTS
 write_netlist $out_dir/lofoten_tdfe.v
 report_results > $out_dir/results.rpt

@@ -12,6 +12,7 @@ pnr_version = $(PNR_EXE) -version
 # EQUIVALENCE
 EQUIV_EXE := eqcheck
 EQUIV_JOB := tools/eqcheck.yaml
+EQUIV_PLACED_JOB := tools/eqcheck_placed.yaml
 # $(call reference_run,OUT_FILE,LANES,FILES)
 reference_run = $(SYNTH_EXE) ref --top lofoten_tdfe -G LANES=$(2) \
   --lib $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
