@@ -20,8 +20,17 @@ reference_run = $(SYNTH_EXE) ref --top lofoten_tdfe -G LANES=$(2) \
   --lib $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   --findings $(1).found -o $(1) $(3)
 # $(call equiv_run,RUN_DIR): the checker refuses links in its path and inputs in its own folder.
-equiv_run = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1
+# A job that names in/sg13g2_io_open_input_pad.lib gets it here, from the IO library in in/.
+equiv_run = cd "$$(realpath $(1))" && { ! grep -q $(EQUIV_OPEN_PAD_LIB) job.yaml || $(call equiv_open_pad,in/sg13g2_io_slow_1p08V_3p0V_125C.lib,in/$(EQUIV_OPEN_PAD_LIB)); } \
+  && $(EQUIV_EXE) --config job.yaml > equiv.out 2>&1
 equiv_version = $(EQUIV_EXE) --version
+
+# $(call equiv_open_pad,IO_LIB,OUT_LIB): the IO library with sg13g2_IOPadIn no longer a pad cell.
+# The checker compares a pad cell at its pins and leaves its output free, so a constant held on a
+# top input (scan_en, test_mode) would stop at the input pad. The copy has exactly one line changed.
+EQUIV_OPEN_PAD_LIB := sg13g2_io_open_input_pad.lib
+equiv_open_pad = { sed '/^ *cell (sg13g2_IOPadIn) {$$/,/pad_cell/ s/pad_cell : true;/pad_cell : false;/' $(1) > $(2) \
+  && test "$$(diff $(1) $(2) | grep -c '^[<>]')" = 2; } || { echo "sg13g2_IOPadIn: no pad_cell line to open in $(1)"; false; }
 
 # SIMULATION
 SIM_EXE := poppy
