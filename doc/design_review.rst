@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Pass 1, symbol 100: the main tap of the regressor holds symbol 100 before it is decided, so the error and the updates use a soft symbol of the previous block or of power-up, and the tracker diverges.
      - serious
      - Every pass, pass 1 included, starts with an a-priori input that writes all 512 soft words. Each pass-1 symbol is decided (or taken as known) and written before the RLS updates run.
-     - two_blocks: block B right after block A, pass-1 LLRs compared bit for bit with the model; workload compares every LLR of four passes.
+     - stalls: block_p1 after an aborted block_a, every LLR compared bit for bit with the model, then block_b at once after DONE; workload compares every LLR of four passes; an RTL assertion stops any update or correlation of a symbol whose main regressor entry was not set first (seen to fire on a planted fault).
    * - DR-2
      - One SPI write: the request toggle flips at the last edge, then spi_cs_n rises and clears it asynchronously, so the core sees a second request and writes 0 to address 0.
      - serious
@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A core soft reset mid-stream resets the core side of the LLR input FIFO at once while llr_in_ready stays high for two or three edges, so accepted LLRs are lost; with io_clk stopped during rst_n the io side is never reset.
      - serious
      - A reset closes the io ports first; the core side of each FIFO resets only on the io side's acknowledge, and both sides leave reset before the ports open. rst_n is specified with both clocks running, 16 io_clk cycles at least.
-     - resets: each reset alone and together, mid-traffic, at the minimum length, from a random start, swept over the cycles of a transfer, with an access right after each reset and an assertion that no handshake completes while the logic behind the port is in reset.
+     - resets, resets_soft and resets_sweep: each reset alone and together, mid-traffic, at the minimum length, from a random start, swept over the cycles of a transfer, with an access right after each reset and a check in every run that no handshake completes and no port is open while the logic behind it is in reset.
    * - DR-6
      - llr_in_data may change 2.0 ns after io_clk; with 2.5 ns of io_clk insertion at the north capture flops hold fails by about 0.5 ns. In shift, scan_in on the core tree misses hold by about 1.5 ns.
      - serious
@@ -66,22 +66,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Pass 1 has no phase reference. With h = 0 the first decision is a fixed point of the constellation; if another symbol was sent the tracker fits a rotated channel, the error stays small, and three blocks in four come out with every LLR rotated.
      - serious
      - Pass 1 takes a-priori LLRs that carry training symbols; a symbol whose two LLRs both have a magnitude of 64 or more is taken as known in place of the decision.
-     - The model's directed test (pass 1 with and without training symbols, the decisions' error rate against the sent data); workload checks the pass-1 LLR signs against the sent bits.
+     - The model's directed test (model/test_review_cases.py: 7 of 8 blocks rotated without training symbols, none with them); workload and stalls hold the pass-1 LLR signs to the sent bits (23 of 904 wrong for block_a).
    * - R-2
      - In pass 1 a tap on a later symbol sees x = 0 for the whole pass, its P diagonal grows by 1/lambda each symbol to about 2,800 times, and with one exponent per channel the excited entries round to 0 near symbol 450, after which the gain is 0.
      - serious
      - In pass 1 the taps on later symbols are disabled: their rows and columns of P are 0. P is set up again for the new tap set at each pass start.
-     - The model's directed test (pass 1 with every tap enabled against the fix: exponent and gain over the block); two_blocks and workload compare the taps' snapshots with the model.
+     - The model's directed test (model/test_review_cases.py: with every tap enabled the exponent ends 12 steps higher; in this arithmetic the gain keeps a few bits rather than reaching 0); workload compares all 512 snapshot words with the model.
    * - R-3
      - A new frame during pass 3 overwrites the block being equalized, or overflows the FIFO and shifts the channel interleaving, depending on which side's designer chose what.
      - serious
      - From the start of a block's load until DONE, whole frames are discarded and counted, up to the next smp_first. The front end holds the next frame until DONE.
-     - errors: a frame sent during a pass is discarded, FRAMES_DROPPED and DROPPED are checked, and the block's LLRs still match the model.
+     - errors: a frame sent during a pass is discarded and FRAMES_DROPPED and DROPPED are checked.
    * - R-4
      - An io soft reset after pass 1 clears both FIFO sides while the mapper and sequencer keep their counts: the core waits for four LLRs that never come, and the decoder waits for lost output LLRs.
      - serious
      - An io reset aborts the block: loader, mapper, SIC and sequencer return to idle, IRQ_STATUS.ABORT is set, and the chip waits for the next frame.
-     - resets: RST_IO during the LLR input of pass 2 and during a pass, ABORT and idle checked, and a following block runs.
+     - resets_soft: RST_IO during an a-priori input, ABORT and idle checked, and a following block runs; stalls: block_a cut short by RST_IO in pass 1, then block_p1 runs and matches the model.
    * - R-5
      - The scan capture cycle is timed in no mode: with test_mode 1 and scan_en 0 all trees run from the core_clk pad, and a FIFO pointer flop on the io tree feeding a core synchronizer can change before the later core clock edge, so good chips fail their patterns.
      - serious

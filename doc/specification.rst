@@ -312,3 +312,41 @@ Test
 The design has full scan with eight chains. In `shift` and in capture, test_mode is 1 and the test clock muxes move the io_clk and spi_clk trees onto the core_clk pad, so every flop runs on scan_clk at 40 ns. scan_in[7:0] come in on llr_in_data and scan_out[7:0] leave on llr_out_data through muxes behind the output flops. Clock gates pass the clock while scan_en is high. Chains are stitched by location after the first global placement, each within one region, with a lockup latch where a chain passes from one clock tree to another, and no chain ends on a synchronizer's first stage.
 
 The capture cycle (test_mode 1, scan_en 0) is timed as a mode of its own. In it all trees run from the core_clk pad, so a path that is an asynchronous crossing in `func` becomes a timed path between trees of different insertion delay, and it must meet hold. In `shift` the functional inputs of the scan flops are not selected, so only this mode shows those paths.
+
+Size and lane count
+-------------------
+
+The plan expected about 31,000 cells at two lanes. The first synthesis gave 79,839 logic cells at two lanes: the registers were near the plan (9,479 flops), but the library has no enable flop, so every enabled bit costs a multiplexer, and the tap and regressor registers are read through wide multiplexers. Enables of 16 bits or more are now clock gates, which is also how the plan's "clock gating throughout" is met, and this removed about a fifth of the logic.
+
+One lane comes nearest the plan's size, but its workload run measured 1,811 core_clk cycles a symbol, over the limit of 1,800. The lane count is therefore 2, the nearest setting that meets the limit. The corrected planned size is about 61,000 logic cells (buffers, ties, pads and macros aside) with about 10,600 flops and 810 clock gates; the figures of each synthesis are in runs/. Three lanes would add about 10,000 cells for 8 cycles a symbol, since the update sweep is bound by the two write ports.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - macro orientation
+   * - west column
+     - u_sample0 to u_sample3 in two facing pairs, each lower macro MX and upper R0, with the sample write logic between each pair and the sample FIFO next to the west pads
+     - MX, R0
+   * - centre
+     - u_p1 below and u_p0 above, with the lanes, P store and gain unit between their pin edges
+     - MX, R0
+   * - north band
+     - u_energy, u_soft and u_snapshot along the north edge, pins down, with the tap selector, mapper and LLR input FIFO below them
+     - R0
+   * - east column
+     - SIC combiner, LLR output FIFO, output registers at the east pads
+     -
+   * - south strip
+     - SPI, register file, sequencer, reset synchronizers and clock roots next to the south-west pads
+     -
+
+The kit's SRAM pins all lie on the bottom edge on Metal2 and the macros block Metal1 to Metal4, so only R0 and MX are used and the pins face the logic that uses them. Utilization is the standard-cell area of the scan netlist over the core area less the macros' area. The layout flow sizes the core from the measured area: at 52% the trial netlist (1,189,938 um2 of cells after the scan swap, 859,340 um2 of SRAM) needs a square core of 1,777 um. Each side adds 320 um of pad ring (70 um seal-ring offset, 70 um bond pad, 180 um pad cell) and 35 um for the core supply ring, so the die is about 2.49 x 2.49 mm. The outline is fixed at RTL freeze from the scan netlist of that commit.
+
+The core_clk tree starts at the south-west pad, runs as a trunk to the centre of the core and is balanced from there, with every SRAM clock pin in the same skew group as the flops that capture its read data. io_clk has three branches, to the west sample port, the north LLR input and the east LLR output, and is not balanced against core_clk; its input capture flops are kept at 2.0 ns of insertion or less and the east output flops get their own branch.
+
+The power grid feeds the core from the four core supply pad pairs through a ring on TopMetal1 and TopMetal2, with straps on TopMetal1 (vertical) and TopMetal2 (horizontal) and Metal5 straps across every SRAM's Metal4 supply pins. Wide TopMetal2 lines keep 5 um apart where they run side by side for over 50 um. Signals route on Metal1 to Metal5.

@@ -3,8 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lofoten_tdfe.v"
-def = "build/flow/final/lofoten_tdfe.def"
-gds = "build/flow/final/lofoten_tdfe.gds"
+def = "build/flow/lofoten_tdfe.placed.def"
 
 # CORNERS
 # The kit's corners, with the I/O pads' Liberty beside the standard cells.
@@ -45,3 +44,47 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# CAPTURE MODE
+# The scan capture cycle: test_mode 1, scan_en 0, every tree on the core_clk pad at the shift
+# period and the tester's budgets, as in shift.
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 28.0]
+
+# BOARD LOAD
+# The output pads drive the board's 10 pF, which lies inside their delay tables (to 15 pF) but
+# above their Liberty capacitance and slew limits. Their pad pins are held to the SDC's limits.
+
+[[timing.macro_pin]]
+name = [
+  "u_pad_llr_out_data_0/pad",
+  "u_pad_llr_out_data_1/pad",
+  "u_pad_llr_out_data_2/pad",
+  "u_pad_llr_out_data_3/pad",
+  "u_pad_llr_out_data_4/pad",
+  "u_pad_llr_out_data_5/pad",
+  "u_pad_llr_out_data_6/pad",
+  "u_pad_llr_out_data_7/pad",
+  "u_pad_llr_out_valid/pad",
+  "u_pad_llr_in_ready/pad",
+  "u_pad_irq/pad",
+  "u_pad_spi_miso/pad",
+]
+reason = "a 10 pF board load, inside the pad's delay tables and above its Liberty limits"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and the clock gates' test enable are joined after synthesis; the chains share the LLR pads"

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each layout run that decided something, newest last. Timing is func mode at the slow corner with 5% OCV and the specification's uncertainty, ideal clocks, wires estimated from placement. Hold is at the fast corner. Areas are standard cells without macros. A record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01:05 first synthesis, LANES 1, 2, 3
+     - 9b717ae (tracker first version)
+     - synthesis
+     - 67,690 / 79,839 / 92,997
+     - met by the synthesis estimate
+     -
+     -
+     -
+     -
+     -
+     - lane-count.rst
+   * - 01:36 first placement, LANES 2
+     - 9b717ae with the first sequencer
+     - placement repair
+     - 59,190
+     - -11.15 global placement, +0.63 after repair
+     - -21,030, then 0
+     - +0.02
+     - not routed
+     - not routed
+     - 1,170,395 before scan
+     - first-placement.rst
+   * - 03:29 placement, LANES 2
+     - 86f7ecf and 65aab77 (pipelined tracker)
+     - placement repair
+     - 60,012
+     - -2.88 global placement, +0.66 after repair
+     - -210.7, then 0
+     - +0.03
+     - not routed
+     - not routed
+     - 1,189,938 scan netlist, 1,281,841 placed
+     - first-placement.rst

@@ -1,0 +1,58 @@
+Lofoten-TDFE
+============
+
+Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver, built as a full chip in IHP SG13G2. It takes blocks of 512 QPSK symbols from four hydrophone channels, equalizes each block over up to four turbo passes, and exchanges LLRs with the FPGA that runs the channel decoder. The core runs at 115 MHz (8.70 ns) with nine 512x32 SRAMs in a QFN-56 pad ring.
+
+![Placed layout](doc/layout.png)
+
+The chip is **not signed off**. It has been taken through global placement; clock trees, routing, the GDS and a whole sign-off run are the next work.
+
+Targets
+-------
+
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated. Each figure names the run that made it; the runs are recorded in runs/.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup, func | no violation | +0.66 ns after placement repair, ideal clocks; -2.88 ns after global placement | placement of 03:29, 65aab77 |
+| hold | no violation | +0.03 ns at the fast corner, ideal clocks; not measured with clock trees | placement of 03:29, 65aab77 |
+| starting utilization | 52% | 51.8% (scan netlist over core less macros) | placement of 03:29, 65aab77 |
+| core_clk insertion from the pad | 3.5 ns or less | not measured (no clock tree yet) | |
+| skew across flops and SRAM clock pins | 0.6 ns or less | not measured | |
+| hold buffers | 8% of cell area or less | not measured | |
+| static IR drop | 3% per rail or less | not measured | |
+| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run, 65aab77 |
+| cells | about 31,000 planned | 60,012 logic cells at two lanes; planned size corrected in the specification | synthesis of 03:29, 65aab77 |
+
+Documents
+---------
+
+- doc/specification.rst: the algorithm and its number formats, units and schedule, memories, clocks, resets and test.
+- doc/interface.rst: pins, registers, the block sequence and what happens where requests meet.
+- doc/design_review.rst: the review findings and the test or run that covers each.
+- runs/: the table of layout runs and a record of each run that decided something.
+- tools/README.rst: the tools, their versions and which one runs each step.
+
+Building and testing
+--------------------
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, the synthesis, layout, simulation and equivalence tools named in tools/README.rst, and the `signoff` command, which is the project's sign-off.
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run and the mutants), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. Other targets:
+
+| target | does |
+|---|---|
+| `make synth` | synthesis and cell counts |
+| `make place` | floorplan and global placement, stopping on unmatched constraints, unconstrained endpoints, illegal macros or loose supplies |
+| `make timing` | slack at both corners after placement repair |
+| `make equiv` | placed netlist against the RTL |
+| `make early` | `signoff run --early` on the placed DEF |
+| `make picture` | doc/layout.png from the placed DEF |
+| `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
+| `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
+
+build/ holds every result and is never committed.
