@@ -78,13 +78,12 @@ module tdfe_tap_select (
   // CORRELATOR AND ENERGY DATAPATH
   logic [8:0]  corr_symbol;
   logic        soft_ok;
-  logic signed [7:0]  s_i;
-  logic signed [7:0]  s_q;
   logic [9:0]  corr_offset;
   logic [9:0]  soft_index;
   logic [7:0]  read_entry;
   logic [7:0]  write_entry;
   logic [7:0]  energy_entry;
+  logic [9:0]  lead_step;
   logic [1:0]  factor_chan;
   logic        factor_phase;
   logic [31:0] y_sel;
@@ -200,7 +199,7 @@ module tdfe_tap_select (
         end
 
         ENERGY: begin
-          if (step == 10'd515) begin
+          if (step == 10'd517) begin
             state    <= IDLE;
             end_done <= 1'b1;
           end
@@ -331,21 +330,18 @@ module tdfe_tap_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == CORR && step[2:0] == 3'd3) begin
-      s_i <= soft_ok ? soft_rdata[31:24] : 8'd0;
-      s_q <= soft_ok ? soft_rdata[23:16] : 8'd0;
-    end
-  end
-
-  // MULTIPLIERS
+  // MULTIPLIER OPERANDS
   // Correlating, the pair gives yI sI + yQ sQ, then yQ sI - yI sQ. For the energy
   // each square is split as C (256 C[15:8] + C[7:0]), the high bytes first.
+  // The correlator operands are registered a cycle ahead of their multiply, so the
+  // select decodes the following step. The energy operands are registered as the
+  // word arrives, so each energy write follows its read by seven cycles.
   assign read_entry   = 8'(step[9:1] - 9'd2);
   assign write_entry  = 8'(step[9:1] - 9'd3);
   assign energy_entry = step[8:1];
-  assign factor_chan    = read_entry[1:0];
-  assign factor_phase   = state == CORR ? step[0] : !step[0];
+  assign lead_step    = step + 10'd1;
+  assign factor_chan  = 2'(lead_step[2:1] - 2'd2);
+  assign factor_phase = lead_step[0];
 
   always_comb begin
     case (factor_chan)
@@ -356,20 +352,23 @@ module tdfe_tap_select (
     endcase
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (state == CORR) begin
-      factor_a0 = factor_phase ? y_sel[15:0] : y_sel[31:16];
-      factor_a1 = factor_phase ? y_sel[31:16] : y_sel[15:0];
-      factor_b0 = 9'(s_i);
-      factor_b1 = 9'(s_q);
+      factor_a0 <= factor_phase ? y_sel[15:0] : y_sel[31:16];
+      factor_a1 <= factor_phase ? y_sel[31:16] : y_sel[15:0];
+      if (step[2:0] == 3'd3) begin
+        factor_b0 <= soft_ok ? 9'(signed'(soft_rdata[31:24])) : 9'd0;
+        factor_b1 <= soft_ok ? 9'(signed'(soft_rdata[23:16])) : 9'd0;
+      end
     end else begin
-      factor_a0 = energy_rdata[31:16];
-      factor_a1 = energy_rdata[15:0];
-      factor_b0 = factor_phase ? {1'b0, energy_rdata[23:16]} : 9'(signed'(energy_rdata[31:24]));
-      factor_b1 = factor_phase ? {1'b0, energy_rdata[7:0]} : 9'(signed'(energy_rdata[15:8]));
+      factor_a0 <= energy_rdata[31:16];
+      factor_a1 <= energy_rdata[15:0];
+      factor_b0 <= step[0] ? 9'(signed'(energy_rdata[31:24])) : {1'b0, energy_rdata[23:16]};
+      factor_b1 <= step[0] ? 9'(signed'(energy_rdata[15:8])) : {1'b0, energy_rdata[7:0]};
     end
   end
 
+  // MULTIPLIERS
   always_ff @(posedge clk) begin
     product0 <= factor_a0 * factor_b0;
     product1 <= factor_a1 * factor_b1;
@@ -386,7 +385,7 @@ module tdfe_tap_select (
     if (state == CORR && !step[0]) begin
       term_q <= 12'((product_diff + 26'sd8192) >>> 14);
     end
-    if (state == ENERGY && !step[0]) begin
+    if (state == ENERGY && step[0]) begin
       energy_high <= product_sum;
     end
   end
@@ -454,11 +453,15 @@ module tdfe_tap_select (
             energy_en   <= 1'b1;
             energy_addr <= {1'b0, energy_entry};
           end
-          if (step[0] && step >= 10'd5 && step <= 10'd515) begin
-            energy_en    <= 1'b1;
-            energy_we    <= 1'b1;
-            energy_addr  <= {1'b1, 8'(step[9:1] - 9'd2)};
+          // The word is loaded a cycle ahead of its write and held over the next
+          // read, because the read of a later entry takes the port in between.
+          if (!step[0]) begin
             energy_wdata <= energy_value;
+          end
+          if (step[0] && step >= 10'd7 && step <= 10'd517) begin
+            energy_en   <= 1'b1;
+            energy_we   <= 1'b1;
+            energy_addr <= {1'b1, write_entry};
           end
         end
 
