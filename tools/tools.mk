@@ -34,9 +34,15 @@ equiv_open_pad = { sed '/^ *cell (sg13g2_IOPadIn) {$$/,/pad_cell/ s/pad_cell : t
 
 # SIMULATION
 SIM_EXE := poppy
-# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): four states, with the SPI front end's unreset
-# holding register and toggle started from random values, as silicon powers up.
-sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module lofoten_tdfe $(4)
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): four states, with SIM_TWO_STATE_MODULE started from
+# random two-state values, as silicon powers up. The option takes the named module and every
+# instance below it, so lofoten_tdfe leaves the whole chip in two states and tdfe_spi only the
+# SPI front end with its unreset holding register and toggle.
+SIM_TWO_STATE_MODULE ?= tdfe_spi
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(SIM_TWO_STATE_MODULE) $(4)
+# $(call sim_netlist_run,FILE_LIST,TOP,SEED,PLUSARGS): a gate netlist in four states from unknown,
+# with the kit's cell models and their timing blocks off.
+sim_netlist_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) -nospecify $(4)
 sim_version = $(SIM_EXE) --version
 
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
