@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=resets_soft",
       "+test=resets_sweep",
-      "+test=errors"
+      "+test=errors",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 BENCH_DIR := build/tb
-RUNS ?= workload stalls spi resets resets_soft resets_sweep errors
+RUNS ?= workload stalls spi resets resets_soft resets_sweep errors limits
 CASES ?= tests/cases
 SEED ?= 1
 PERIOD ?= 8.70
@@ -55,6 +55,34 @@ $(BENCH_DIR)/sim.files.f: $(RTL_FILES) $(BENCH_DEPS) design.json
 $(BENCH_DIR)/sim.%.log: $(BENCH_DIR)/sim.files.f FORCE
 	$(if $(sim_run),,$(error tools/tools.mk defines no sim_run))
 	-$(call sim_run,$<,lofoten_tdfe_tb,$(SEED),+test=$* +seed=$(SEED) +cases=$(CASES) $(PLUSARGS) +period_ns=$(PERIOD)) > $@ 2>&1
+
+# FOUR-STATE RESET CHECK
+# Only the SPI front end starts from random values here, and every other flop starts unknown.
+# RTL_FILES may be overridden to run a changed copy of the RTL.
+XCHECK_DIR ?= build/xcheck/rtl
+
+.PHONY: xcheck
+xcheck: SIM_TWO_STATE_MODULE := tdfe_spi
+xcheck: FORCE
+	$(if $(sim_run),,$(error tools/tools.mk defines no sim_run))
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL -Itb -Irtl $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $(XCHECK_DIR)/files.f
+	$(call sim_run,$(XCHECK_DIR)/files.f,lofoten_tdfe_tb,$(SEED),+test=xcheck +seed=$(SEED) +period_ns=$(PERIOD)) \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1
+
+# SCAN SHIFT
+# The routed netlist in shift mode with the kit's cell models. scripts/scan_shift_check.py gives the
+# chain lengths as plusargs and reads the log.
+SCAN_NETLIST ?= build/route/flow/results/ihp-sg13g2/lofoten_tdfe/route/6_final.v
+SCAN_DIR ?= build/scan_shift/run
+SCAN_PLUSARGS ?=
+
+.PHONY: scan-shift
+scan-shift: FORCE
+	$(if $(sim_netlist_run),,$(error tools/tools.mk defines no sim_netlist_run))
+	mkdir -p $(SCAN_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(CELL_FILES) $(SRAM_FILES) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call sim_netlist_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(SEED),$(SCAN_PLUSARGS)) > $(SCAN_DIR)/shift.log 2>&1
 
 .PHONY: FORCE
 FORCE:

@@ -554,7 +554,7 @@ module lofoten_tdfe_tb;
       #(SPI_HALF);
       if (!write && k >= 17 && k <= 32)
         rdata[32 - k] = spi_miso;
-      else if (engine_on && !quiet && k >= 2 && k <= 32 && spi_miso !== 1'b0)
+      else if (engine_on && !quiet && k >= 2 && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b before edge %0d of a %s of %s", spi_miso, k, write ? "write" : "read",
                        register_name(address)));
       spi_sclk = 1'b1;
@@ -834,6 +834,8 @@ module lofoten_tdfe_tb;
       "resets_soft":  run_resets_soft();
       "resets_sweep": run_resets_sweep();
       "errors":       run_errors();
+      "limits":       run_limits();
+      "xcheck":       run_xcheck();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -286,10 +286,16 @@
     end
     check_all_registers(shadow, "after frames cut short");
 
-    // edges after the 24th of a write are ignored
+    // edges after the 24th of a write are ignored, and spi_miso stays 0 after the data bits
     spi_frame(1'b1, REG_SCRATCH, 16'h0F1E, value, 32, 1'b1);
     shadow[REG_SCRATCH] = 16'h0F1E;
     check_all_registers(shadow, "after a write of 32 edges");
+    spi_frame(1'b1, REG_SCRATCH, 16'hE1D2, value, 80, 1'b1);
+    shadow[REG_SCRATCH] = 16'hE1D2;
+    spi_frame(1'b0, REG_SCRATCH, 16'h0000, value, 80, 1'b1);
+    if (value !== 16'hE1D2)
+      fail($sformatf("SCRATCH reads %04h in a read of 80 edges after a write of 80 edges, expected E1D2", value));
+    check_all_registers(shadow, "after frames of 80 edges");
 
     // W1C: a frame refused with ENABLE clear sets DROPPED
     spi_write(REG_IRQ_ENABLE, 16'h0000, 1'b1);
@@ -750,4 +756,145 @@
       fail("irq high with IRQ_ENABLE clear");
     wait_out(128, pass_timeout_us());
     expect_register(REG_STATUS, 16'(STATE_RUNNING), 16'h001F, "in pass 1");
+  endtask
+
+  // CONFIGURATION LIMITS
+  // Values outside their range act as the nearest one in range. Each pair of blocks differs only in
+  // such a value and the value that it must act as, so their first LLRs must be equal. Each block
+  // is cut short by RST_IO once its LLRs are in.
+  localparam int LIMIT_LLRS = 48;
+
+  typedef logic [7:0] limit_llrs_t [LIMIT_LLRS];
+
+  task automatic limits_block(input logic [15:0] taps, input logic [15:0] rls, output limit_llrs_t llrs);
+    spi_write(REG_TAPS, taps);
+    spi_write(REG_RLS, rls);
+    expect_register(REG_TAPS, taps, plain_mask(REG_TAPS), "as written");
+    expect_register(REG_RLS, rls, plain_mask(REG_RLS), "as written");
+    arm_block(CASE_A, 1, 1'b0, 0);
+    source_mode = SRC_STREAM;
+    send_frame(CASE_A);
+    wait_out(LIMIT_LLRS, pass_timeout_us() * LIMIT_LLRS / LLRS + 400.0);
+    for (int i = 0; i < LIMIT_LLRS; i++)
+      llrs[i] = rx_llr[i];
+    source_mode = SRC_FORCE;
+    soft_reset(CTRL_RST_IO | CTRL_ENABLE);
+    wait_until_time(soft_reset_end(spi_last_edge_ns));
+    expect_register(REG_IRQ_STATUS, IRQ_ABORT, IRQ_ABORT, "after RST_IO in pass 1");
+    spi_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  task automatic run_limits();
+    logic [15:0] written [3][2];
+    logic [15:0] acting  [3][2];
+    limit_llrs_t first;
+    limit_llrs_t second;
+    int          zeros;
+
+    // TAPS {WINDOW, CURSOR} and RLS {PINIT, FORGET}, as written and as they must act
+    written = '{'{16'h0228, 16'hFC0F}, '{16'h1E0A, 16'h7F00}, '{16'h3F3C, 16'hFC0B}};
+    acting  = '{'{16'h1928, 16'hFC0A}, '{16'h0A0A, 16'h0F02}, '{16'h303C, 16'hFC0A}};
+
+    load_case(CASE_A);
+    power_on();
+    configure_case(CASE_A, 1);
+    sink_mode = SINK_LIGHT;
+    foreach (written[pair]) begin
+      limits_block(written[pair][0], written[pair][1], first);
+      limits_block(acting[pair][0], acting[pair][1], second);
+      zeros = 0;
+      for (int i = 0; i < LIMIT_LLRS; i++) begin
+        zeros += (first[i] == 8'h00);
+        if (first[i] !== second[i]) begin
+          fail($sformatf("TAPS %04h RLS %04h: LLR %0d is %0d, with TAPS %04h RLS %04h it is %0d", written[pair][0],
+                         written[pair][1], i, signed8(first[i]), acting[pair][0], acting[pair][1],
+                         signed8(second[i])));
+          break;
+        end
+      end
+      note($sformatf("TAPS %04h RLS %04h act as TAPS %04h RLS %04h: %0d LLRs compared, %0d of them 0",
+                     written[pair][0], written[pair][1], acting[pair][0], acting[pair][1], LIMIT_LLRS, zeros));
+    end
+  endtask
+
+  // FOUR-STATE RESET CHECK
+  // Meant for the simulator in four states, where every flop starts unknown. rst_n is low from the
+  // start for exactly its minimum length, and from its rising edge on every change of a control
+  // output is checked, with traffic on every port.
+  bit     xcheck_on = 1'b0;
+  longint xcheck_changes = 0;
+  real    xcheck_start_ns = 0.0;
+
+  always @(xcheck_on, llr_in_ready, llr_out_valid, llr_out_data, irq, spi_miso)
+    if (xcheck_on) begin
+      xcheck_changes++;
+      if ($isunknown({llr_in_ready, llr_out_valid, irq, spi_miso}))
+        fail($sformatf("output unknown after reset: llr_in_ready %b llr_out_valid %b irq %b spi_miso %b",
+                       llr_in_ready, llr_out_valid, irq, spi_miso));
+      else if (llr_out_valid === 1'b1 && $isunknown(llr_out_data))
+        fail($sformatf("llr_out_data is %b while llr_out_valid is high", llr_out_data));
+    end
+
+  task automatic run_xcheck();
+    logic [15:0] value;
+    longint      first_edge;
+
+    rst_n = 1'b0;
+    llr_out_ready = 1'b0;
+    llr_in_valid = 1'b0;
+    llr_in_data = 8'h00;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    sample_idle();
+    pulse_rst_n(RST_N_MIN_IO);
+    xcheck_on = 1'b1;
+    xcheck_start_ns = $realtime;
+    first_edge = io_edges;
+    engine_on = 1'b1;
+
+    // traffic on every port while the ports open
+    sink_mode = SINK_RANDOM;
+    source_mode = SRC_FORCE;
+    fork
+      repeat (OPEN_AFTER_IO + 8) begin
+        @(negedge io_clk);
+        smp_valid = 1'($urandom);
+        smp_first = 1'b0;
+        smp_data = 8'($urandom);
+      end
+      begin
+        spi_read(REG_ID, value, 1'b1);
+        if (value !== CHIP_ID)
+          fail($sformatf("ID reads %04h in the first frame after rst_n", value));
+      end
+    join
+    sample_idle();
+
+    // a frame cut short raises irq
+    spi_write(REG_IRQ_ENABLE, IRQ_ALL, 1'b1);
+    spi_write(REG_CTRL, CTRL_ENABLE, 1'b1);
+    for (int frame = 0; frame < 2; frame++)
+      for (int i = 0; i < 200; i++) begin
+        @(negedge io_clk);
+        smp_valid = 1'b1;
+        smp_first = (i == 0);
+        smp_data = 8'($urandom);
+      end
+    @(negedge io_clk);
+    sample_idle();
+    repeat (8)
+      @(negedge io_clk);
+    if (irq !== 1'b1)
+      fail("irq low with SHORT set and enabled");
+    expect_register(REG_IRQ_STATUS, IRQ_SHORT, 16'hFFFF, "after a frame cut short");
+    spi_write(REG_IRQ_STATUS, IRQ_ALL, 1'b1);
+    repeat (8)
+      @(negedge io_clk);
+    if (irq !== 1'b0)
+      fail("irq high after SHORT was cleared");
+    note($sformatf("xcheck: outputs known from rst_n rising at %0.1f ns to %0.1f ns, %0d io_clk edges, %0d changes",
+                   xcheck_start_ns, $realtime, io_edges - first_edge, xcheck_changes));
   endtask
