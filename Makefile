@@ -10,7 +10,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LEF_FILES := $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place place-repair timing equiv early check-floorplan check-floorplan-case check-flow-cases versions clean
+.PHONY: synth floorplan place place-repair timing equiv equiv-placed early check-floorplan check-floorplan-case check-flow-cases versions clean
 
 # STAMPS
 # A stage is redone when the content of its inputs changes, never for their dates: each stamp is
@@ -51,6 +51,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 FLOOR_STAMP := $(FLOW_WORK)/stamp.floorplan.$(FLOOR_HASH)
 PLACE_STAMP := $(FLOW_WORK)/stamp.place.$(PLACE_HASH)
 PLACED_DEF := $(FLOW_WORK)/lofoten_tdfe.placed.def
+PLACED_NETLIST := $(FLOW_WORK)/lofoten_tdfe.placed.v
 
 floorplan: $(FLOOR_STAMP)
 
@@ -70,7 +71,8 @@ place: $(PLACE_STAMP)
 $(PLACE_STAMP): | $(FLOOR_STAMP)
 	rm -f $(RESULTS)/3_* $(FLOW_WORK)/stamp.place.*
 	$(FLOW_MAKE) $(RESULTS)/3_3_place_gp.odb
-	DB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) $(PNR_EXE) -exit flow/write_def.tcl
+	DB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$(PLACED_NETLIST) \
+	  $(PNR_EXE) -exit flow/write_def.tcl
 	touch $@
 
 # Buffering, legal placement and setup repair after global placement, to judge the RTL's paths.
@@ -125,6 +127,8 @@ early: $(PLACE_STAMP)
 	signoff run signoff/lofoten_tdfe.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # EQUIVALENCE
+# The synthesized netlist against the RTL, and the placed netlist, with scan flops and the clock
+# gates' test enables, against the synthesized one; each runs in its own folder.
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_STAMP := $(EQUIV_DIR)/stamp.$(call hash_of,$(EQUIV_JOB),$(SYNTH_HASH))
 EQUIV_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -137,10 +141,27 @@ $(EQUIV_STAMP): | $(SYNTH_STAMP)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call reference_run,$(EQUIV_DIR)/in/reference.v,$(LANES),$(abspath $(RTL_FILES)))
-	cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_LIBS) $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_LIBS) $(EQUIV_DIR)/in/
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/lofoten_tdfe.v
 	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
-	$(call equiv_run,$(EQUIV_DIR)) || (tail -20 $(EQUIV_DIR)/equiv.out; false)
+	$(call equiv_run,$(EQUIV_DIR)) || (tail -20 $(abspath $(EQUIV_DIR))/equiv.out; false)
 	tail -5 $(EQUIV_DIR)/equiv.out
+	touch $@
+
+EQUIV_PLACED_DIR := $(BUILD)/equiv_placed
+EQUIV_PLACED_STAMP := $(EQUIV_PLACED_DIR)/stamp.$(call hash_of,$(EQUIV_PLACED_JOB),$(PLACE_HASH))
+
+equiv-placed: $(EQUIV_PLACED_STAMP)
+
+$(EQUIV_PLACED_STAMP): | $(PLACE_STAMP)
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	cp $(EQUIV_LIBS) $(EQUIV_PLACED_DIR)/in/
+	cp $(SYNTH_NETLIST) $(EQUIV_PLACED_DIR)/in/synth.v
+	cp $(PLACED_NETLIST) $(EQUIV_PLACED_DIR)/in/placed.v
+	cp $(EQUIV_PLACED_JOB) $(EQUIV_PLACED_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_PLACED_DIR)) || (tail -20 $(abspath $(EQUIV_PLACED_DIR))/equiv.out; false)
+	tail -5 $(EQUIV_PLACED_DIR)/equiv.out
 	touch $@
 
 versions:
@@ -151,3 +172,180 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR)
+
+# MODEL AND BENCH
+.PHONY: model-test bench picture ci
+
+model-test:
+	python3 model/test_model.py
+	python3 model/test_review_cases.py
+
+# The sign-off's checks of the RTL: lock, design description, every bench run and the mutants.
+bench:
+	signoff run signoff/lofoten_tdfe.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtl
+
+# PICTURE
+picture: $(PLACE_STAMP)
+	DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(BUILD)/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
+	cp $(BUILD)/layout.png doc/layout.png
+
+# CONTINUOUS INTEGRATION
+# Each step stops the run on its first failure.
+ci: versions model-test bench place check-floorplan check-floorplan-case check-flow-cases place-repair timing equiv equiv-placed early
+
+# ROUTING FLOW
+# Scan chains, clock tree, routing and the GDS run in a flow variant of their own, from the
+# globally placed design of the stages above. Each stage writes its database and a DEF.
+.PHONY: scan-stitch scan-place clock-tree global-route detail-route finish chip-gds chip-density route-picture \
+  check-scan check-scan-case route-report
+
+ROUTE_VARIANT := route
+ROUTE_CORES ?= 6
+ROUTE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
+ROUTE_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
+ROUTE_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
+BASE_RESULTS := $(RESULTS)
+SCAN_DIR := $(FLOW_WORK)/scan
+ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/route.mk WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
+  PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(ROUTE_CORES)
+# $(call stage_def,STAGE): the stage's database as DEF, for the picture and the sign-off
+stage_def = DB_FILE=$(ROUTE_RESULTS)/$(1).odb DEF_FILE=$(ROUTE_RESULTS)/$(1).def $(PNR_EXE) -exit flow/write_def.tcl \
+  > $(ROUTE_LOGS)/$(1)_def.log 2>&1
+MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=0.1 \
+  DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
+
+# $(call mode_run,FROM,TO,MODE,EXCEPTIONS,REPAIR): repair (or with TO empty, report) one mode on the tree
+mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RESULTS)/$(2).odb \
+  MODE_SDC=constraints/$(3).sdc MODE_EXCEPTIONS=flow/$(notdir $(4)) REPAIR=$(5) \
+  $(PNR_EXE) -exit flow/mode_repair.tcl > $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log 2>&1 \
+  || (tail -20 $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log; false)
+
+SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
+SCAN_PLACE_HASH := $(call hash_of,flow/route.mk,$(SCAN_HASH))
+CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl flow/scan_exceptions.sdc flow/shift_exceptions.sdc \
+  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH))
+GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
+DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
+FINISH_HASH := $(call hash_of,,$(DRT_HASH))
+GDS_HASH := $(call hash_of,flow/metal_fill.py,$(FINISH_HASH))
+
+SCAN_STAMP := $(FLOW_WORK)/stamp.scan.$(SCAN_HASH)
+SCAN_PLACE_STAMP := $(FLOW_WORK)/stamp.scan_place.$(SCAN_PLACE_HASH)
+CTS_STAMP := $(FLOW_WORK)/stamp.cts.$(CTS_HASH)
+GRT_STAMP := $(FLOW_WORK)/stamp.grt.$(GRT_HASH)
+DRT_STAMP := $(FLOW_WORK)/stamp.drt.$(DRT_HASH)
+FINISH_STAMP := $(FLOW_WORK)/stamp.finish.$(FINISH_HASH)
+GDS_STAMP := $(FLOW_WORK)/stamp.gds.$(GDS_HASH)
+CHIP_GDS := $(FLOW_WORK)/lofoten_tdfe.gds
+
+scan-stitch: $(SCAN_STAMP)
+
+$(SCAN_STAMP): | $(PLACE_STAMP)
+	rm -rf $(ROUTE_RESULTS) $(ROUTE_LOGS) $(ROUTE_REPORTS) $(SCAN_DIR) $(FLOW_WORK)/stamp.scan*
+	mkdir -p $(ROUTE_RESULTS) $(ROUTE_LOGS) $(ROUTE_REPORTS) $(SCAN_DIR)
+	cp -p $(BASE_RESULTS)/1_* $(BASE_RESULTS)/2_* $(ROUTE_RESULTS)/
+	DB_FILE=$(BASE_RESULTS)/3_3_place_gp.odb OUT_DB_FILE=$(ROUTE_RESULTS)/3_3_place_gp.odb SCAN_DIR=$(SCAN_DIR) \
+	  PROJECT_DIR=$(CURDIR) $(PNR_EXE) -exit flow/scan_stitch.tcl > $(ROUTE_LOGS)/3_3_scan_stitch.log 2>&1 \
+	  || (tail -20 $(ROUTE_LOGS)/3_3_scan_stitch.log; false)
+	grep -E "scan_order|FLW-0934" $(ROUTE_LOGS)/3_3_scan_stitch.log
+	$(call stage_def,3_3_place_gp)
+	python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/3_3_place_gp.def --chains $(SCAN_DIR)/chains.txt
+	touch $@
+
+# Buffering, legal placement and repair of the stitched design; the tree starts from the repaired one.
+scan-place: $(SCAN_PLACE_STAMP)
+
+$(SCAN_PLACE_STAMP): | $(SCAN_STAMP)
+	rm -f $(ROUTE_RESULTS)/3_[4-6]* $(ROUTE_RESULTS)/3_place.* $(FLOW_WORK)/stamp.scan_place.*
+	$(ROUTE_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(ROUTE_RESULTS)/3_6_place_repair_timing.odb $(ROUTE_RESULTS)/3_place.odb
+	$(call stage_def,3_place)
+	touch $@
+
+# The tree, then repair in the functional mode (POST_CTS_TCL), hold in shift and capture, and
+# setup of the scan outputs in shift; all three modes are then reported. A last functional
+# setup repair resized the cells of the test modes' hold paths and broke them again.
+clock-tree: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(SCAN_PLACE_STAMP)
+	rm -f $(ROUTE_RESULTS)/4_* $(FLOW_WORK)/stamp.cts.*
+	$(ROUTE_MAKE) do-4_1_cts
+	$(call mode_run,4_1_cts,4_2_cts_shift,shift,flow/shift_exceptions.sdc,hold)
+	$(call mode_run,4_2_cts_shift,4_3_cts_capture,capture,flow/capture_repair.tcl,hold)
+	$(call mode_run,4_3_cts_capture,4_cts,shift,flow/shift_exceptions.sdc,scan_out)
+	$(call mode_run,4_cts,,func,flow/scan_exceptions.sdc,none)
+	$(call mode_run,4_cts,,shift,flow/shift_exceptions.sdc,none)
+	$(call mode_run,4_cts,,capture,flow/scan_exceptions.sdc,none)
+	$(call stage_def,4_cts)
+	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/4_cts.odb \
+	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/4_clock.rpt 2>&1
+	grep -E "pins|slack" $(ROUTE_REPORTS)/4_clock.rpt
+	touch $@
+
+global-route: $(GRT_STAMP)
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(ROUTE_RESULTS)/5_* $(FLOW_WORK)/stamp.grt.*
+	$(ROUTE_MAKE) do-5_1_grt
+	$(call stage_def,5_1_grt)
+	touch $@
+
+detail-route: $(DRT_STAMP)
+
+$(DRT_STAMP): | $(GRT_STAMP)
+	rm -f $(ROUTE_RESULTS)/5_[23]* $(ROUTE_RESULTS)/5_route.* $(FLOW_WORK)/stamp.drt.*
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_def,5_route)
+	touch $@
+
+finish: $(FINISH_STAMP)
+
+$(FINISH_STAMP): | $(DRT_STAMP)
+	rm -f $(ROUTE_RESULTS)/6_* $(FLOW_WORK)/stamp.finish.*
+	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ROUTE_MAKE) do-gds
+	python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt \
+	  --order-out $(SCAN_DIR)/chain_order.txt
+	touch $@
+
+# Seal ring and metal fill go into the GDS alone.
+chip-gds: $(GDS_STAMP)
+
+$(GDS_STAMP): | $(FINISH_STAMP)
+	rm -f $(CHIP_GDS) $(FLOW_WORK)/stamp.gds.*
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK_ROOT=$(PDK_ROOT) \
+	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def $(ROUTE_RESULTS)/6_final.def \
+	  --work $(FLOW_WORK)/gds --out $(CHIP_GDS)
+	touch $@
+
+route-picture: $(FINISH_STAMP)
+	DEF_FILE=$(abspath $(ROUTE_RESULTS)/6_final.def) IMAGE_FILE=$(abspath $(BUILD)/layout_routed.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_routed_picture.log 2>&1
+
+check-scan: $(FINISH_STAMP)
+	python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt
+
+# The chain check must fail on a register taken off its chain.
+check-scan-case: $(SCAN_STAMP)
+	mkdir -p $(FLOW_WORK)/cases
+	sed '0,/( [^ ]* SCD )/s/( [^ ]* SCD )//' $(ROUTE_RESULTS)/3_3_place_gp.def > $(FLOW_WORK)/cases/scan_bad.def
+	! python3 scripts/check_scan_chains.py --def $(FLOW_WORK)/cases/scan_bad.def --chains $(SCAN_DIR)/chains.txt
+
+# Each mode on the routed layout, with the parasitics that the finishing step extracted.
+route-report: $(FINISH_STAMP)
+	for mode in func shift capture; do \
+	  exceptions=flow/scan_exceptions.sdc; [ $$mode = shift ] && exceptions=flow/shift_exceptions.sdc; \
+	  $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
+	    MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
+	    $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$$mode.rpt 2>&1 || exit 1; \
+	  echo $$mode; grep -A1 -E "^(worst slack|tns)" $(ROUTE_REPORTS)/6_timing_$$mode.rpt | grep -v "^--"; \
+	done
+
+# The kit's density rules on the filled GDS.
+chip-density: $(GDS_STAMP)
+	rm -rf $(FLOW_WORK)/density
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path $(CHIP_GDS) --topcell lofoten_tdfe \
+	  --density_only --density_thr $(ROUTE_CORES) --run_dir $(FLOW_WORK)/density > $(FLOW_WORK)/density.log 2>&1
+	tail -20 $(FLOW_WORK)/density.log

@@ -1,0 +1,21 @@
+# TEST CLOCK MUXES
+set block [ord::get_db_block]
+foreach {mux_name net_name} $::test_clock_inputs {
+  [[$block findInst $mux_name] findITerm A1] connect [$block findNet $net_name]
+}
+
+# REPAIR AFTER THE TREE
+# Port budgets count from the built tree, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+source $::env(PROJECT_DIR)/flow/scan_exceptions.sdc
+# Hold at the SRAM inputs lost 0.11 ns from placement estimates to extracted parasitics, so the
+# repair holds them to 0.1 ns more.
+set_clock_uncertainty -hold 0.15 [get_pins u_core.*.u_sram/?_CLK]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
