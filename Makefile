@@ -342,6 +342,9 @@ route-report: $(FINISH_STAMP)
 	    $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$$mode.rpt 2>&1 || exit 1; \
 	  echo $$mode; grep -A1 -E "^(worst slack|tns)" $(ROUTE_REPORTS)/6_timing_$$mode.rpt | grep -v "^--"; \
 	done
+	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
+	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/6_clock.rpt 2>&1
+	grep -E "pins|arrival" $(ROUTE_REPORTS)/6_clock.rpt
 
 # The kit's density rules on the filled GDS.
 chip-density: $(GDS_STAMP)

@@ -1,7 +1,6 @@
-# Capture-mode hold repair. Hold between the trees lost up to 0.32 ns from placement estimates to
-# extracted parasitics, so registers that capture from another tree get 0.3 ns more hold
-# uncertainty for the repair. A margin on every path put in 3,832 buffers.
 source $::env(PROJECT_DIR)/flow/scan_exceptions.sdc
+
+# REGISTERS BEHIND THE TEST CLOCK MUXES
 
 set block [ord::get_db_block]
 set pending {}
@@ -74,5 +73,8 @@ foreach inst [$block getInsts] {
     lappend crossing_pins [get_pins [$inst getName]/CLK]
   }
 }
+# Hold between the trees lost up to 0.32 ns from placement estimates to extracted parasitics, so
+# registers that capture from another tree get 0.3 ns more hold uncertainty for the repair. A
+# margin on every path put in 3,832 buffers.
 set_clock_uncertainty -hold 0.35 [lsort -unique $crossing_pins]
 puts "capture repair: 0.35 ns hold uncertainty on [llength [lsort -unique $crossing_pins]] register clock pins"

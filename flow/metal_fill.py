@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Add the seal ring and metal fill to the routed GDS, in its own top cell."""
 import argparse
 import os
 import pathlib
@@ -64,14 +63,30 @@ def main():
     if len(top) != 1:
         sys.exit(f"metal_fill: {len(top)} top cells in {filled}")
     top = top[0]
-    flattened = 0
-    for instance in list(top.each_inst()):
-        if instance.cell.name not in kept:
-            instance.flatten()
-            flattened += 1
+    added = [index for index in top.each_child_cell() if layout.cell(index).name not in kept]
+    transforms_of = {index: [] for index in added}
+    for instance in top.each_inst():
+        if instance.cell_index in transforms_of:
+            transforms_of[instance.cell_index] += list(instance.cell_inst.each_cplx_trans())
+    placements = 0
+    for index in added:
+        cell = layout.cell(index)
+        cell.flatten(True)
+        transforms = transforms_of[index]
+        for layer in layout.layer_indexes():
+            shapes = cell.shapes(layer)
+            if shapes.is_empty():
+                continue
+            for transform in transforms:
+                top.shapes(layer).insert(shapes, transform)
+        placements += len(transforms)
+    for index in added:
+        layout.delete_cell(index)
     layout.cleanup()
+    flattened = len(added)
     layout.write(args.out)
-    print(f"metal_fill: {args.out}, die {width} x {height} um, {flattened} added instances flattened into {top.name}")
+    print(f"metal_fill: {args.out}, die {width} x {height} um, {placements} placements of {flattened} added cells "
+          f"flattened into {top.name}")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,3 @@
-# Repair on a built tree in one mode: hold, setup, both, the scan outputs, or none (a report).
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib

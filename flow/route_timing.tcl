@@ -1,4 +1,3 @@
-# Timing of the routed layout in one mode, both corners, from the extracted parasitics.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib

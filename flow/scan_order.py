@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Order the scan registers into eight chains by location and clock tree."""
 import argparse
 import itertools
 import sys

@@ -1,6 +1,3 @@
-# Stitch the eight scan chains by location after global placement. Chain i runs from the
-# llr_in_data[i] pad to the scan_out_i net of u_scan_out_mux<i>; the order comes from
-# flow/scan_order.py, and this script only rewires the database.
 read_db $::env(DB_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the eight scan chains through a layout's DEF and hold them to the chain order file."""
 import argparse
 import re
 import sys
