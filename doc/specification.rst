@@ -318,7 +318,7 @@ Size and lane count
 
 The plan expected about 31,000 cells at two lanes. The first synthesis gave 79,839 logic cells at two lanes: the registers were near the plan (9,479 flops), but the library has no enable flop, so every enabled bit costs a multiplexer, and the tap and regressor registers are read through wide multiplexers. Enables of 16 bits or more are now clock gates, which is also how the plan's "clock gating throughout" is met, and this removed about a fifth of the logic.
 
-One lane comes nearest the plan's size, but its workload run measured 1,811 core_clk cycles a symbol, over the limit of 1,800. The lane count is therefore 2, the nearest setting that meets the limit. The corrected planned size is about 61,000 logic cells (buffers, ties, pads and macros aside) with about 10,600 flops and 810 clock gates; the figures of each synthesis are in runs/. Three lanes would add about 10,000 cells for 8 cycles a symbol, since the update sweep is bound by the two write ports.
+One lane comes nearest the plan's size, but its workload run measured 1,811 core_clk cycles a symbol, over the limit of 1,800. The lane count is therefore 2, the nearest setting that meets the limit. The corrected planned size is about 60,000 logic cells (buffers, ties, pads and macros aside) with about 10,600 flops and 810 clock gates (59,451, 10,628 and 814 in the CI run of commit 73ad9b3); the figures of each synthesis are in runs/. Three lanes would add about 10,000 cells for 8 cycles a symbol, since the update sweep is bound by the two write ports.
 
 Floorplan
 ---------

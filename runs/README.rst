@@ -50,3 +50,25 @@ One row for each layout run that decided something, newest last. Timing is func 
      - not routed
      - 1,189,938 scan netlist, 1,281,841 placed
      - first-placement.rst
+   * - 04:13 make ci on a clean checkout, LANES 2
+     - 73ad9b3 (tap selector operands registered)
+     - placement repair
+     - 59,451
+     - -3.14 global placement, +0.54 after repair
+     - -276.7, then 0
+     - +0.03
+     - not routed
+     - not routed
+     - scan netlist at 52.3% utilization
+     - first-placement.rst
+   * - 03:55 and 04:39 routing trial, LANES 2
+     - RTL of 03:12 (before c98e436)
+     - merged GDS with seal ring and fill
+     - about 60,000
+     - +0.16 routed, extracted (flow report)
+     - 0
+     - +0.06
+     - 619 edges, 1,436 tracks over the adjusted capacity
+     - 0 router violations; density short
+     - 
+     - first-route.rst

@@ -51,4 +51,4 @@ The tracker was changed at the cause (commit 65aab77): per-tap write enables dec
      -
      - 56.0%
 
-The remaining path before setup repair is the tap selector's correlator product (u_tapsel.step to product1, -2.08 ns), which repair closes; it is the next RTL fix. After repair the worst path is the read of u_p0 into its data register (6.92 ns of SRAM access). Clock trees, routing and hold with real clocks were not run.
+The remaining tap selector path before setup repair, u_tapsel.step to the correlator product (-2.88 ns in the tap selector's own trial on the RTL of 03:29), was fixed in commit c98e436 by registering the multiplier operands a step ahead: +0.29 ns. In the clean CI run of 73ad9b3 the worst paths at global placement (-3.14 ns) all start at the control reset net, which is not buffered until repair, and after repair the worst slack is +0.54 ns with hold +0.03 ns; utilization of the scan netlist was 52.3%. After repair the worst path is the read of u_p0 into its data register (6.92 ns of SRAM access). Clock trees, routing and hold with real clocks were not run.

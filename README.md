@@ -5,7 +5,7 @@ Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channe
 
 ![Placed layout](doc/layout.png)
 
-The chip is **not signed off**. It has been taken through global placement; clock trees, routing, the GDS and a whole sign-off run are the next work.
+The chip is **not signed off**. The trial netlist places at 8.70 ns in CI, and a first pass outside CI has taken it through scan stitching, clock trees and routing to a merged GDS with seal ring and fill, which still misses the density rules (runs/first-route.rst). The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too.
 
 Targets
 -------
@@ -14,15 +14,15 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated. Each figure names the run
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func | no violation | +0.66 ns after placement repair, ideal clocks; -2.88 ns after global placement | placement of 03:29, 65aab77 |
-| hold | no violation | +0.03 ns at the fast corner, ideal clocks; not measured with clock trees | placement of 03:29, 65aab77 |
-| starting utilization | 52% | 51.8% (scan netlist over core less macros) | placement of 03:29, 65aab77 |
-| core_clk insertion from the pad | 3.5 ns or less | not measured (no clock tree yet) | |
-| skew across flops and SRAM clock pins | 0.6 ns or less | not measured | |
-| hold buffers | 8% of cell area or less | not measured | |
-| static IR drop | 3% per rail or less | not measured | |
-| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run, 65aab77 |
-| cells | about 31,000 planned | 60,012 logic cells at two lanes; planned size corrected in the specification | synthesis of 03:29, 65aab77 |
+| setup, func | no violation | +0.54 ns after placement repair (ideal clocks, -3.14 ns after global placement); +0.16 ns routed and extracted in the flow's own report | make ci on a clean checkout of 73ad9b3; routed trial of 04:39 |
+| hold | no violation | +0.06 ns routed and extracted, worst of slow and fast, flow's report | routed trial of 04:39 |
+| starting utilization | 52% | 52.3% (scan netlist over core less macros) | make ci on a clean checkout of 73ad9b3 |
+| core_clk insertion from the pad | 3.5 ns or less | 1.92 to 2.23 ns from the pad output, 4.40 to 4.71 ns from the port with the extracted pad pin net | routed trial of 04:39 |
+| skew across flops and SRAM clock pins | 0.6 ns or less | 0.31 ns | routed trial of 04:39 |
+| hold buffers | 8% of cell area or less | not measured by the project's script yet | |
+| static IR drop | 3% per rail or less | not measured yet | |
+| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run in make ci, 73ad9b3 |
+| cells | about 31,000 planned | 59,451 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification | make ci on a clean checkout of 73ad9b3 |
 
 Documents
 ---------
