@@ -188,7 +188,7 @@ bench:
 picture: $(PLACE_STAMP)
 	DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(BUILD)/layout.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
-	cp $(BUILD)/layout.png doc/layout.png
+	cp $(BUILD)/layout.png doc/layout_placed.png
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on its first failure.
@@ -323,6 +323,7 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 route-picture: $(FINISH_STAMP)
 	DEF_FILE=$(abspath $(ROUTE_RESULTS)/6_final.def) IMAGE_FILE=$(abspath $(BUILD)/layout_routed.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_routed_picture.log 2>&1
+	cp $(BUILD)/layout_routed.png doc/layout.png
 
 check-scan: $(FINISH_STAMP)
 	python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt

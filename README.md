@@ -3,7 +3,9 @@ Lofoten-TDFE
 
 Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver, built as a full chip in IHP SG13G2. It takes blocks of 512 QPSK symbols from four hydrophone channels, equalizes each block over up to four turbo passes, and exchanges LLRs with the FPGA that runs the channel decoder. The core runs at 115 MHz (8.70 ns) with nine 512x32 SRAMs in a QFN-56 pad ring.
 
-![Placed layout](doc/layout.png)
+![Routed trial layout: pad ring, nine SRAMs, power grid and routing](doc/layout.png)
+
+The routed trial of 04:39 (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
 
 The chip is **not signed off**. The trial netlist places at 8.70 ns in CI, and a first pass outside CI has taken it through scan stitching, clock trees and routing to a merged GDS with seal ring and fill, which still misses the density rules (runs/first-route.rst). The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too.
 
@@ -51,7 +53,8 @@ It runs the model's tests, the sign-off's checks of the RTL (lock, design descri
 | `make timing` | slack at both corners after placement repair |
 | `make equiv` | placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make picture` | doc/layout.png from the placed DEF |
+| `make picture` | doc/layout_placed.png from the placed DEF |
+| `make route-picture` | doc/layout.png from the routed trial |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
