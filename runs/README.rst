@@ -72,3 +72,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - 0 router violations; density short
      - 
      - first-route.rst
+   * - 05:05 first whole sign-off run on the 03:56 routed snapshot
+     - RTL of 03:12
+     - sign-off (did not finish before the session closed)
+     - 63,867 synthesized cells (synth_cells)
+     - setup/func -20.44 on 16 scan inputs; shift and capture pass
+     - 
+     - -0.25 func, one lockup latch
+     - 
+     - lvs pass; drc not reported
+     - 
+     - first-signoff.rst
