@@ -7,7 +7,7 @@ Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channe
 
 The routed trial of 04:39 (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
 
-The chip is **not signed off**. The trial netlist places at 8.70 ns in CI, and a first pass outside CI has taken it through scan stitching, clock trees and routing to a merged GDS with seal ring and fill, which still misses the density rules (runs/first-route.rst). The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too.
+The chip is **not signed off**. The trial netlist places at 8.70 ns in CI, and a first pass outside CI has taken it through scan stitching, clock trees and routing to a merged GDS with seal ring and fill, which still misses the density rules (runs/first-route.rst). A first whole sign-off run on that trial passed LVS, electrical and the shift and capture slack, and failed on causes listed in runs/first-signoff.rst. The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too.
 
 Targets
 -------
