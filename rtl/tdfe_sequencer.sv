@@ -609,7 +609,15 @@ module tdfe_sequencer (
 
   assign seq_pass     = pass;
   assign seq_idle     = state == IDLE;
-  assign accept_frame = state == IDLE && cfg_enable;
+
+  // The io_clk side synchronizes this flag, so it leaves a register and not a decode.
+  always_ff @(posedge clk) begin
+    if (rst_ctl) begin
+      accept_frame <= 1'b0;
+    end else begin
+      accept_frame <= state == IDLE && cfg_enable;
+    end
+  end
 
   // CLOCK-GATE ENABLES
   // The mapper's clock stays on for three cycles after the a-priori step, to let
