@@ -1,7 +1,16 @@
 # TEST CLOCK MUXES
 set block [ord::get_db_block]
+# Timing repair inside the tree step can clone a mux while its test input is off. A clone shares
+# the select net with its original, so every mux on that net gets the test input back.
 foreach {mux_name net_name} $::test_clock_inputs {
-  [[$block findInst $mux_name] findITerm A1] connect [$block findNet $net_name]
+  set select_net [[[$block findInst $mux_name] findITerm S] getNet]
+  foreach iterm [$select_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "S" && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+      [$inst findITerm A1] connect [$block findNet $net_name]
+      utl::info FLW 941 "test clock input $net_name joined to [$inst getName]"
+    }
+  }
 }
 
 # REPAIR AFTER THE TREE
