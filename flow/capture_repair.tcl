@@ -1,4 +1,4 @@
-source $::env(PROJECT_DIR)/flow/scan_exceptions.sdc
+source $::env(PROJECT_DIR)/constraints/scan_inputs.sdc
 
 # REGISTERS BEHIND THE TEST CLOCK MUXES
 

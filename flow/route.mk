@@ -2,7 +2,7 @@ include $(PROJECT_DIR)/flow/config.mk
 
 # PLACEMENT REPAIR
 # The scan paths that the functional mode does not use are taken out before repair.
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scan_exceptions.sdc
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/constraints/scan_inputs.sdc
 
 # CLOCK TREE
 # Repair waits until the constraints are read again on the built tree (flow/post_cts.tcl).
