@@ -1,9 +1,11 @@
 include = "signoff/lofoten_tdfe.limits.toml"
 design = "design.json"
 
+# The routed layout of the routing flow variant, and the chip GDS with seal ring and fill.
 [files]
 synth = "build/synth/lofoten_tdfe.v"
-def = "build/flow/lofoten_tdfe.placed.def"
+def = "build/flow/results/ihp-sg13g2/lofoten_tdfe/route/6_final.def"
+gds = "build/flow/lofoten_tdfe.gds"
 
 # CORNERS
 # The kit's corners, with the I/O pads' Liberty beside the standard cells.
@@ -27,7 +29,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/scan_inputs.sdc"]
 
 [[mode]]
 name = "shift"
@@ -35,7 +37,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture.sdc", "constraints/scan_inputs.sdc"]
 
 # MACROS
 
@@ -92,7 +94,56 @@ reason = "a 10 pF board load, inside the pad's delay tables and above its Libert
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and the clock gates' test enable are joined after synthesis; the chains share the LLR pads"
+reason = "scan flops and the clock gates' test enable are joined after synthesis; the chains share the LLR pads, whose scan-out muxes test_mode selects"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, added with the chains"
+
+# CROSSINGS
+# core_clk, io_clk and spi_clk are asynchronous. Every control signal crosses as one register
+# into a two-flop synchronizer, and data crosses held or in a FIFO word behind one of them.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_fifo.wr_gray", "u_core.u_sample_fifo.rd_gray", "u_core.u_llr_in_fifo.wr_gray",
+  "u_core.u_llr_in_fifo.rd_gray", "u_core.u_llr_out_fifo.wr_gray", "u_core.u_llr_out_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.spi_ack_toggle", "u_core.u_spi.hold_toggle", "u_core.u_sample_port.dropped_toggle",
+  "u_core.u_sample_port.overrun_toggle"]
+reason = "toggles, one change per event, each event held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_seq.accept_frame", "u_core.u_mapper.open_q", "u_core.u_llr_out_port.drained_q",
+  "u_core.u_port_reset.open_q", "u_core.u_port_reset.rst_io_q", "u_core.u_reset_ctrl.core_ready",
+  "u_core.u_reset_ctrl.io_req", "u_core.u_regs.irq_level"]
+reason = "levels that change once per block, port opening or reset request, and are held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_fifo.storage", "u_core.u_llr_in_fifo.storage", "u_core.u_llr_out_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_addr", "u_core.u_spi.hold_data", "u_core.u_spi.hold_write"]
+reason = "the SPI request, held from its toggle until the register file answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_ack_data"]
+reason = "the register file's answer, held until the SPI side has seen the acknowledge toggle"
