@@ -218,13 +218,13 @@ MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIB
 
 # $(call mode_run,FROM,TO,MODE,EXCEPTIONS,REPAIR): repair (or with TO empty, report) one mode on the tree
 mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RESULTS)/$(2).odb \
-  MODE_SDC=constraints/$(3).sdc MODE_EXCEPTIONS=flow/$(notdir $(4)) REPAIR=$(5) \
+  MODE_SDC=constraints/$(3).sdc MODE_EXCEPTIONS=$(4) REPAIR=$(5) \
   $(PNR_EXE) -exit flow/mode_repair.tcl > $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log 2>&1 \
   || (tail -20 $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log; false)
 
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
 SCAN_PLACE_HASH := $(call hash_of,flow/route.mk,$(SCAN_HASH))
-CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl flow/scan_exceptions.sdc flow/shift_exceptions.sdc \
+CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl constraints/scan_inputs.sdc flow/shift_exceptions.sdc \
   flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
@@ -275,13 +275,13 @@ $(CTS_STAMP): | $(SCAN_PLACE_STAMP)
 	$(call mode_run,4_1_cts,4_2_cts_shift,shift,flow/shift_exceptions.sdc,hold)
 	$(call mode_run,4_2_cts_shift,4_3_cts_capture,capture,flow/capture_repair.tcl,hold)
 	$(call mode_run,4_3_cts_capture,4_cts,shift,flow/shift_exceptions.sdc,scan_out)
-	$(call mode_run,4_cts,,func,flow/scan_exceptions.sdc,none)
+	$(call mode_run,4_cts,,func,constraints/scan_inputs.sdc,none)
 	$(call mode_run,4_cts,,shift,flow/shift_exceptions.sdc,none)
-	$(call mode_run,4_cts,,capture,flow/scan_exceptions.sdc,none)
+	$(call mode_run,4_cts,,capture,constraints/scan_inputs.sdc,none)
 	$(call stage_def,4_cts)
 	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/4_cts.odb \
 	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/4_clock.rpt 2>&1
-	grep -E "pins|slack" $(ROUTE_REPORTS)/4_clock.rpt
+	grep -E "^FIGURE" $(ROUTE_REPORTS)/4_clock.rpt
 	touch $@
 
 global-route: $(GRT_STAMP)
@@ -326,7 +326,8 @@ route-picture: $(FINISH_STAMP)
 	cp $(BUILD)/layout_routed.png doc/layout.png
 
 check-scan: $(FINISH_STAMP)
-	python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt
+	@$(call own_check,scan_chains,python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def \
+	  --chains $(SCAN_DIR)/chains.txt)
 
 # The chain check must fail on a register taken off its chain.
 check-scan-case: $(SCAN_STAMP)
@@ -337,7 +338,7 @@ check-scan-case: $(SCAN_STAMP)
 # Each mode on the routed layout, with the parasitics that the finishing step extracted.
 route-report: $(FINISH_STAMP)
 	for mode in func shift capture; do \
-	  exceptions=flow/scan_exceptions.sdc; [ $$mode = shift ] && exceptions=flow/shift_exceptions.sdc; \
+	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=flow/shift_exceptions.sdc; \
 	  $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
 	    MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
 	    $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$$mode.rpt 2>&1 || exit 1; \
@@ -345,7 +346,7 @@ route-report: $(FINISH_STAMP)
 	done
 	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
 	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/6_clock.rpt 2>&1
-	grep -E "pins|arrival" $(ROUTE_REPORTS)/6_clock.rpt
+	grep -E "^FIGURE" $(ROUTE_REPORTS)/6_clock.rpt
 
 # The kit's density rules on the filled GDS.
 chip-density: $(GDS_STAMP)
@@ -353,3 +354,62 @@ chip-density: $(GDS_STAMP)
 	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path $(CHIP_GDS) --topcell lofoten_tdfe \
 	  --density_only --density_thr $(ROUTE_CORES) --run_dir $(FLOW_WORK)/density > $(FLOW_WORK)/density.log 2>&1
 	tail -20 $(FLOW_WORK)/density.log
+
+# SIGN-OFF
+# The whole chip from a clean checkout to the GDS, the sign-off command on it, and the project's
+# own checks of what the command does not measure. Every check runs, and the target fails unless
+# the verdict is SIGNOFF PASS and every own check passes. Results go to build/signoff/whole.
+.PHONY: signoff signoff-command own-checks check-utilization check-tm2 check-scan-shift check-four-state \
+  check-clocks check-hold-area
+SIGNOFF_OUT := $(BUILD)/signoff/whole
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-utilization check-tm2 check-scan check-scan-shift check-four-state check-clocks check-hold-area
+
+signoff: chip-gds route-report
+	mkdir -p $(BUILD)/signoff
+	-signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/whole.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/whole.status
+	-$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status
+	grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*://'
+	tail -n 1 $(BUILD)/signoff/whole.log | grep -qx "SIGNOFF PASS"
+	test "$$(cat $(BUILD)/signoff/own.status)" = 0
+
+# $(call own_check,NAME,COMMAND): run one check and print its verdict on a line of its own
+own_check = if $(2); then echo "OWN CHECK PASS $(1)"; else echo "OWN CHECK FAIL $(1)"; false; fi
+
+own-checks: $(OWN_CHECKS)
+
+# Starting utilization by the plan's definition, with the keep-outs, pin sides and layers.
+check-utilization: $(PLACE_STAMP)
+	@$(call own_check,utilization,python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --plan $(FLOW_INPUTS)/floorplan.txt $(addprefix --lef ,$(LEF_FILES)))
+
+check-tm2: $(FINISH_STAMP)
+	@$(call own_check,tm2_spacing,python3 scripts/check_tm2_spacing.py $(ROUTE_RESULTS)/6_final.def)
+
+check-scan-shift: $(FINISH_STAMP)
+	@$(call own_check,scan_shift,python3 scripts/scan_shift_check.py --netlist $(ROUTE_RESULTS)/6_final.v \
+	  --chains $(SCAN_DIR)/chain_order.txt --out $(BUILD)/scan_shift/final)
+
+check-four-state:
+	@$(call own_check,four_state,scripts/four_state_check.sh)
+
+# Clock tree targets on the routed layout, insertion counted from the clock pads' input pins.
+check-clocks: $(FINISH_STAMP)
+	@$(call own_check,clock_tree,$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
+	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/6_clock.rpt 2>&1 \
+	  && python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt)
+
+# Hold buffers as a share of standard-cell area.
+HOLD_AREA_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
+
+check-hold-area: $(FINISH_STAMP)
+	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
+
+# The own checks must fail on their bad cases.
+.PHONY: check-own-cases
+check-own-cases:
+	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
+	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
+	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
+	scripts/four_state_check.sh --case
