@@ -41,10 +41,11 @@ SOUTH_STRIP = 200.0      # SPI, register file, sequencer, resets and clock roots
 WEST_FIFO_STRIP = 60.0   # sample port and FIFO between the west pads and the column
 SAMPLE_CHANNEL = 60.0    # sample write logic between the two macros of a pair
 PAIR_GAP = 40.0
-COLUMN_GAP = 60.0        # west column to centre
+COLUMN_GAP = 120.0       # west column to centre, where the sample read buses turn east
 NORTH_MARGIN = 20.0
 NORTH_CHANNEL = 150.0    # tap selector, mapper and LLR input FIFO under the north band
-SOFT_CHANNEL_MAX = 50.0  # channels this narrow are kept for wires
+SOFT_CHANNEL_MAX = 50.0  # channels this narrow between stacked macros are kept for wires
+SOFT_COLUMN_MAX = 125.0  # and between macros side by side: the column gap, not the north band's gaps
 
 SCAN_SWAP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
              "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
@@ -264,7 +265,8 @@ def dbu(value):
 
 
 def soft_channels(rects):
-    """Gaps between facing macro edges no wider than SOFT_CHANNEL_MAX, less the halos."""
+    """Gaps between facing macro edges no wider than SOFT_CHANNEL_MAX (stacked) or SOFT_COLUMN_MAX
+    (side by side), less the halos."""
     channels = []
     for i, (_, alx, aly, aux, auy) in enumerate(rects):
         for _, blx, bly, bux, buy in rects[i + 1:]:
@@ -276,7 +278,7 @@ def soft_channels(rects):
                     channels.append((overlap_x[0], low + HALO, overlap_x[1], high - HALO))
             if overlap_y[1] - overlap_y[0] > 50:
                 low, high = (aux, blx) if aux <= blx else (bux, alx)
-                if 0 < high - low <= SOFT_CHANNEL_MAX and high - low > 2 * HALO:
+                if 0 < high - low <= SOFT_COLUMN_MAX and high - low > 2 * HALO:
                     channels.append((low + HALO, overlap_y[0], high - HALO, overlap_y[1]))
     return channels
 
