@@ -224,7 +224,7 @@ mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RE
 
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
 SCAN_PLACE_HASH := $(call hash_of,flow/route.mk,$(SCAN_HASH))
-CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl constraints/scan_inputs.sdc flow/shift_exceptions.sdc \
+CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
   flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
@@ -272,11 +272,11 @@ clock-tree: $(CTS_STAMP)
 $(CTS_STAMP): | $(SCAN_PLACE_STAMP)
 	rm -f $(ROUTE_RESULTS)/4_* $(FLOW_WORK)/stamp.cts.*
 	$(ROUTE_MAKE) do-4_1_cts
-	$(call mode_run,4_1_cts,4_2_cts_shift,shift,flow/shift_exceptions.sdc,hold)
+	$(call mode_run,4_1_cts,4_2_cts_shift,shift,constraints/functional_inputs.sdc,hold)
 	$(call mode_run,4_2_cts_shift,4_3_cts_capture,capture,flow/capture_repair.tcl,hold)
-	$(call mode_run,4_3_cts_capture,4_cts,shift,flow/shift_exceptions.sdc,scan_out)
+	$(call mode_run,4_3_cts_capture,4_cts,shift,constraints/functional_inputs.sdc,scan_out)
 	$(call mode_run,4_cts,,func,constraints/scan_inputs.sdc,none)
-	$(call mode_run,4_cts,,shift,flow/shift_exceptions.sdc,none)
+	$(call mode_run,4_cts,,shift,constraints/functional_inputs.sdc,none)
 	$(call mode_run,4_cts,,capture,constraints/scan_inputs.sdc,none)
 	$(call stage_def,4_cts)
 	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/4_cts.odb \
@@ -338,7 +338,7 @@ check-scan-case: $(SCAN_STAMP)
 # Each mode on the routed layout, with the parasitics that the finishing step extracted.
 route-report: $(FINISH_STAMP)
 	for mode in func shift capture; do \
-	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=flow/shift_exceptions.sdc; \
+	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
 	  $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
 	    MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
 	    $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$$mode.rpt 2>&1 || exit 1; \

@@ -2,10 +2,18 @@ source $::env(PROJECT_DIR)/constraints/scan_inputs.sdc
 
 # REGISTERS BEHIND THE TEST CLOCK MUXES
 
+# The tree step may have cloned a mux: every mux on the same select net and test clock counts.
 set block [ord::get_db_block]
 set pending {}
-foreach mux {u_io_clk_mux.u_cell u_spi_clk_mux.u_cell} {
-  lappend pending [[[$block findInst $mux] findITerm X] getNet]
+foreach mux_name {u_io_clk_mux.u_cell u_spi_clk_mux.u_cell} {
+  set mux [$block findInst $mux_name]
+  set test_clock [[$mux findITerm A1] getNet]
+  foreach iterm [[[$mux findITerm S] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "S" && [[$inst findITerm A1] getNet] eq $test_clock} {
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
 }
 set crossing_pins {}
 set launch_nets {}
@@ -73,8 +81,8 @@ foreach inst [$block getInsts] {
     lappend crossing_pins [get_pins [$inst getName]/CLK]
   }
 }
-# Hold between the trees lost up to 0.32 ns from placement estimates to extracted parasitics, so
-# registers that capture from another tree get 0.3 ns more hold uncertainty for the repair. A
-# margin on every path put in 3,832 buffers.
-set_clock_uncertainty -hold 0.35 [lsort -unique $crossing_pins]
-puts "capture repair: 0.35 ns hold uncertainty on [llength [lsort -unique $crossing_pins]] register clock pins"
+# Hold between the trees lost up to 0.57 ns from placement estimates to extracted parasitics
+# (SPI registers into the register file), so registers that capture from another tree get 0.6 ns
+# more hold uncertainty for the repair. A margin on every path put in 3,832 buffers.
+set_clock_uncertainty -hold 0.65 [lsort -unique $crossing_pins]
+puts "capture repair: 0.65 ns hold uncertainty on [llength [lsort -unique $crossing_pins]] register clock pins"

@@ -52,6 +52,18 @@ def best_walk(flops, start, finish):
     return min(walks, key=lambda walk: distance(start, walk[0][1:3]) + distance(walk[-1][1:3], finish))
 
 
+def off_first_stage(segment):
+    """A walk whose last register is a synchronizer's first stage ends on another register instead:
+    whatever follows, a lockup latch or the scan-out mux, would be a second load on that stage."""
+    if "sync_q1" not in segment[-1][0]:
+        return segment
+    movable = [flop for flop in segment if "sync_q1" not in flop[0]]
+    if not movable:
+        sys.exit(f"scan_order: a walk of {len(segment)} registers holds only synchronizer first stages")
+    segment = [flop for flop in segment if flop is not movable[-1]]
+    return segment + [movable[-1]]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flops", required=True)
@@ -111,7 +123,7 @@ def main():
         trees = sorted(by_tree, key=lambda t: distance(here, centroid(by_tree[t])))
         for position, tree in enumerate(trees):
             finish = ports[chain][1] if position == len(trees) - 1 else centroid(by_tree[trees[position + 1]])
-            segment = best_walk(by_tree[tree], here, finish)
+            segment = off_first_stage(best_walk(by_tree[tree], here, finish))
             if elements:
                 elements.append("LOCKUP")
                 latches += 1
@@ -126,14 +138,8 @@ def main():
             elements.append(tails[chain][0])
             last_segment = [tails[chain]]
 
-        # A chain must not end on a synchronizer's first stage.
         if "sync_q1" in elements[-1]:
-            names = [flop[0] for flop in last_segment]
-            movable = [name for name in names if "sync_q1" not in name]
-            if not movable:
-                sys.exit(f"scan_order: chain {chain} can only end on a synchronizer's first stage")
-            elements.remove(movable[-1])
-            elements.append(movable[-1])
+            sys.exit(f"scan_order: chain {chain} ends on a synchronizer's first stage")
         lines.append(f"{chain} " + " ".join(elements))
         lengths.append(sum(1 for element in elements if element != "LOCKUP"))
 

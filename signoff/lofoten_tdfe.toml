@@ -33,7 +33,7 @@ sdc = ["constraints/func.sdc", "constraints/scan_inputs.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/functional_inputs.sdc"]
 
 [[mode]]
 name = "capture"
