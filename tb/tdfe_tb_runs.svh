@@ -673,6 +673,7 @@
     logic [15:0] value;
     logic [15:0] high;
     logic [15:0] low;
+    int          taken;
 
     load_case(CASE_A);
     load_case(CASE_B);
@@ -723,6 +724,21 @@
       fail("irq low with SHORT set and enabled");
     spi_write(REG_IRQ_ENABLE, IRQ_MEMERR);
     spi_write(REG_IRQ_STATUS, IRQ_SHORT);
+
+    // core_clk stopped in the a-priori input: the input FIFO fills and llr_in_ready drops
+    wait_until_taken(400);
+    core_run = 1'b0;
+    #(2.0 * core_period);
+    @(negedge io_clk);
+    taken = in_taken;
+    repeat (40)
+      @(negedge io_clk);
+    if (llr_in_ready !== 1'b0)
+      fail("llr_in_ready high with core_clk stopped for 40 io_clk cycles");
+    if (in_taken - taken > 8)
+      fail($sformatf("%0d LLRs taken with core_clk stopped, more than the input FIFO holds", in_taken - taken));
+    note($sformatf("core_clk stopped at a-priori LLR %0d: %0d more taken", taken, in_taken - taken));
+    core_run = 1'b1;
 
     // during pass 1: a frame while busy, a memory window read, LLRs offered at the wrong time
     wait_out(4, pass_timeout_us());
