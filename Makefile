@@ -359,15 +359,18 @@ chip-density: $(GDS_STAMP)
 # The whole chip from a clean checkout to the GDS, the sign-off command on it, and the project's
 # own checks of what the command does not measure. Every check runs, and the target fails unless
 # the verdict is SIGNOFF PASS and every own check passes. Results go to build/signoff/whole.
-.PHONY: signoff signoff-command own-checks check-utilization check-tm2 check-scan-shift check-four-state \
+.PHONY: signoff own-checks check-utilization check-tm2 check-signal-layers check-scan-shift check-four-state \
   check-clocks check-hold-area
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := check-utilization check-tm2 check-scan check-scan-shift check-four-state check-clocks check-hold-area
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-utilization check-tm2 check-signal-layers check-scan check-scan-shift check-four-state check-clocks \
+  check-hold-area
 
 signoff: chip-gds route-report
 	mkdir -p $(BUILD)/signoff
-	-signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/whole.log 2>&1; \
+	-signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/whole.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/whole.status
 	-$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status
 	grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*://'
@@ -386,6 +389,10 @@ check-utilization: $(PLACE_STAMP)
 
 check-tm2: $(FINISH_STAMP)
 	@$(call own_check,tm2_spacing,python3 scripts/check_tm2_spacing.py $(ROUTE_RESULTS)/6_final.def)
+
+# Signal routing on Metal1 to Metal5; the sign-off's own count includes the bond pads' pins.
+check-signal-layers: $(FINISH_STAMP)
+	@$(call own_check,signal_layers,python3 scripts/check_signal_layers.py $(ROUTE_RESULTS)/6_final.def)
 
 check-scan-shift: $(FINISH_STAMP)
 	@$(call own_check,scan_shift,python3 scripts/scan_shift_check.py --netlist $(ROUTE_RESULTS)/6_final.v \
@@ -412,4 +419,5 @@ check-own-cases:
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
+	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad.def
 	scripts/four_state_check.sh --case
