@@ -33,6 +33,10 @@ SEAL_RING_OFFSET = 70.0
 BOND_PAD = 70.0
 CORE_RING_SPACE = 35.0   # pad ring to core edge, for the supply ring
 
+# OUTLINE
+# Fixed at RTL freeze: the scan netlist's 1,191,212 um2 of cells at 52%, with 859,340 um2 of SRAM.
+FROZEN_CORE_SIDE = 1776.6
+
 # MACROS
 SRAM_1P = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_2P = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -117,8 +121,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, default=0.52)
-    parser.add_argument("--core-side", type=float, help="fix the core side in um")
+    parser.add_argument("--utilization", type=float, default=0.52, help="size the core afresh at this utilization")
+    parser.add_argument("--core-side", type=float, default=FROZEN_CORE_SIDE,
+                        help="the core side in um; 0 sizes it from --utilization")
     parser.add_argument("--out", required=True, help="folder for the scripts")
     args = parser.parse_args()
 
