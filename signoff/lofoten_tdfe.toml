@@ -1,5 +1,8 @@
 include = "signoff/lofoten_tdfe.limits.toml"
 design = "design.json"
+# The routed netlist runs about eight times slower than the synthesized one in the gate-level
+# simulation, so its workload takes about an hour.
+patience = 4
 
 # The routed layout of the routing flow variant, and the chip GDS with seal ring and fill.
 [files]
