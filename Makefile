@@ -180,9 +180,10 @@ model-test:
 	python3 model/test_model.py
 	python3 model/test_review_cases.py
 
-# The sign-off's checks of the RTL: lock, design description, every bench run and the mutants.
+# The sign-off's checks of the RTL: lock, design description, every bench run, the mutants and, from
+# RTL freeze on, coverage.
 bench:
-	signoff run signoff/lofoten_tdfe.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/rtl
+	signoff run signoff/lofoten_tdfe.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/rtl
 
 # PICTURE
 picture: $(PLACE_STAMP)
