@@ -41,22 +41,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - llr_in_data may change 2.0 ns after io_clk; with 2.5 ns of io_clk insertion at the north capture flops hold fails by about 0.5 ns. In shift, scan_in on the core tree misses hold by about 1.5 ns.
      - serious
      - Inputs may pass a load enable and hold-delay cells; input capture flops at 2.0 ns of io_clk insertion or less; scan_in paths get about 1.6 ns of delay cells.
-     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout.
+     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout. Result: func setup and hold pass at every corner in the whole sign-off run of 06:27; io_clk reaches the input capture flops in 1.71 ns at most (clock report, run r7); shift and capture hold, -0.46 ns in that run, met in the flow's extracted report after the test-mode trees were lined up (r7, runs/test-trees.rst).
    * - DR-7
      - Hold at the SRAM inputs is 0.9 to 1.1 ns at the slow corner against 0.4 ns of flop clock-to-output, so a balanced tree gives about -0.7 ns.
      - serious
      - Macro clock pins at zero skew to their flops; one or two delay cells budgeted on each driven macro input; unused SRAM pins tied off in the wrappers.
-     - Sign-off hold slack at both corners and the project's hold-buffer area script, on the first routed layout.
+     - Sign-off hold slack at both corners and the project's hold-buffer area script, on the first routed layout. Result: func hold passes at every corner in the whole sign-off run of 06:27, with the SRAM clock pins at 2.18 to 2.29 ns of insertion against 2.31 to 2.58 ns for the flops (clock report of that run); hold buffers are 2.51% of standard-cell area (run r7).
    * - DR-8
      - The twelve output pads drive the board's 10 pF, above their Liberty capacitance limit (2.1 pF at slow) and default slew limit, so the electrical check fails on every one.
      - serious
      - The output pads' pad pins are listed as macro pins held to the SDC's own limits, the board load being inside the pads' delay tables.
-     - Sign-off electrical check on the first routed layout.
+     - Sign-off electrical check on the first routed layout. Result: none of the twelve output pad pins fails in the whole sign-off run of 06:27; they are held to their delay tables' range.
    * - DR-9
      - A 1.51 mm core plus two 180 um pad cells leaves no room on a 2.0 mm die for the bond pad and seal-ring offset, or else utilization rises to about 84%.
      - serious
      - Die about 2.2 x 2.2 mm, recomputed at RTL freeze from the pad ring's true depth.
-     - The floorplan check in CI (utilization and outline) and the sign-off's die area figure.
+     - The floorplan check in CI (utilization and outline) and the sign-off's die area figure. Result: at RTL freeze the core is 1,776.6 um and the die 2,487 um square (51.9% utilization, pad ring 320 um deep); die_area_um2 6.185e6 in the whole sign-off run of 06:27.
    * - DR-10
      - At three lanes the update sweep needs three P entries a cycle and the two SRAMs give two.
      - minor

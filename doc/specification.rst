@@ -313,6 +313,13 @@ The design has full scan with eight chains. In `shift` and in capture, test_mode
 
 The capture cycle (test_mode 1, scan_en 0) is timed as a mode of its own. In it all trees run from the core_clk pad, so a path that is an asynchronous crossing in `func` becomes a timed path between trees of different insertion delay, and it must meet hold. In `shift` the functional inputs of the scan flops are not selected, so only this mode shows those paths.
 
+Behind their muxes the io_clk and spi_clk trees are shorter than the core tree, which reaches the whole die. Delay cells on each mux's test input bring both trees to within 0.2 ns of the core tree's mean insertion in the test modes, so that the port registers of shift and capture stay inside the sign-off's port skew and the paths between trees need few hold buffers. In `func` the test inputs are not selected and the delay cells carry no clock.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 007ba4d, the last change to rtl/, which registered the frame-accept flag ahead of its io_clk synchronizer. Every bench run passes on it, the sign-off's rtl, equiv and structure checks pass on its routed layout, and line and branch coverage are 98.1% and 97.7% (whole sign-off run of 06:27), so coverage runs in CI from here on. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+
 Size and lane count
 -------------------
 
@@ -345,7 +352,9 @@ Floorplan
      - SPI, register file, sequencer, reset synchronizers and clock roots next to the south-west pads
      -
 
-The kit's SRAM pins all lie on the bottom edge on Metal2 and the macros block Metal1 to Metal4, so only R0 and MX are used and the pins face the logic that uses them. Utilization is the standard-cell area of the scan netlist over the core area less the macros' area. The layout flow sizes the core from the measured area: at 52% the trial netlist (1,189,938 um2 of cells after the scan swap, 859,340 um2 of SRAM) needs a square core of 1,777 um. Each side adds 320 um of pad ring (70 um seal-ring offset, 70 um bond pad, 180 um pad cell) and 35 um for the core supply ring, so the die is about 2.49 x 2.49 mm. The outline is fixed at RTL freeze from the scan netlist of that commit.
+The kit's SRAM pins all lie on the bottom edge on Metal2 and the macros block Metal1 to Metal4, so only R0 and MX are used and the pins face the logic that uses them. A 120 um gap separates the west column from the P memories. Where the macros face each other across it, it is kept for wires by a soft blockage, since the sample read buses turn east there past the corner of u_p1.
+
+Utilization is the standard-cell area of the scan netlist over the core area less the macros' area. The outline was fixed at RTL freeze from the scan netlist of the frozen RTL: 1,191,212 um2 of cells after the scan swap and 859,340 um2 of SRAM need a square core of 1,776.6 um at 52% (51.9% once the side is put on the row grid). Each side adds 320 um of pad ring (70 um seal-ring offset, 70 um bond pad, 180 um pad cell) and 35 um for the core supply ring, so the die is 2,487 um square (6.19 mm2).
 
 The core_clk tree starts at the south-west pad, runs as a trunk to the centre of the core and is balanced from there, with every SRAM clock pin in the same skew group as the flops that capture its read data. io_clk has three branches, to the west sample port, the north LLR input and the east LLR output, and is not balanced against core_clk; its input capture flops are kept at 2.0 ns of insertion or less and the east output flops get their own branch.
 

@@ -83,3 +83,37 @@ One row for each layout run that decided something, newest last. Timing is func 
      - lvs pass; drc not reported
      - 
      - first-signoff.rst
+   * - 06:06 to 06:22 global route r1 to r4, floorplan varied
+     - 007ba4d
+     - global route
+     - 59,768
+     - +0.48 to +0.53 after the tree
+     - 0
+     - +0.10
+     - 195 / 124 / 150 / 320 tracks
+     - not routed
+     -
+     - column-gap.rst
+   * - 06:27 make signoff, second whole sign-off run
+     - 007ba4d
+     - sign-off
+     - 63,817 synthesized cells (synth_cells)
+     - +0.47 (sign-off, func); flow +0.54
+     - 0
+     - -0.46 (shift and capture), func passes
+     - not read; r2, with the same floorplan, had 124
+     - density rules only
+     - 1,308,600 placed (cell_area_um2)
+     - whole-signoff-2.rst
+   * - 07:05 routing r5 and r7, test-mode trees
+     - 007ba4d
+     - routed, extracted (flow report)
+     - 59,768
+     - +0.61 func, +0.06 shift and capture
+     - 0
+     - +0.08
+     - 85 tracks on 78 edges
+     - 0 router violations
+     - 1,325,231 placed, hold buffers 2.51%
+     - test-trees.rst
+
