@@ -414,11 +414,15 @@ HOLD_AREA_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 check-hold-area: $(FINISH_STAMP)
 	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
 
-# The own checks must fail on their bad cases.
+# The own checks must fail on their bad cases; the fill must stop on a die that leaves it nothing.
 .PHONY: check-own-cases
-check-own-cases:
+check-own-cases: $(FINISH_STAMP)
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
 	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad.def
+	mkdir -p $(FLOW_WORK)/cases/fill
+	! PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK_ROOT=$(PDK_ROOT) \
+	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
+	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
