@@ -426,3 +426,27 @@ check-own-cases: $(FINISH_STAMP)
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
 	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
+
+# HAND-OFF VIEWS
+# The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and
+# a Liberty model at the slow and the fast corner, in build/handoff.
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: $(GDS_STAMP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/lofoten_tdfe.gds
+	cp $(ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/lofoten_tdfe.v
+	cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/lofoten_tdfe.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/scan_inputs.sdc \
+	  constraints/functional_inputs.sdc $(HANDOFF_DIR)/
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=lef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe.lef \
+	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; false)
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc \
+	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
+	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || (tail -20 $(HANDOFF_DIR)/slow.log; false)
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILE=constraints/func.sdc \
+	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
+	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || (tail -20 $(HANDOFF_DIR)/fast.log; false)
+	ls -l $(HANDOFF_DIR)
