@@ -311,6 +311,8 @@ Memory window. A write to MEM_ADDR while the chip is idle reads the addressed wo
      - {c[1:0], j[3:0]}
      - [5:0] delay of tap j of channel c in the last pass, [8] set for the main tap
 
+"The last pass" is the last one that ran to its end. A reset or abort that cuts a pass short leaves the snapshot and energy memories with words of both passes, and their contents are then not defined until the next pass ends.
+
 Meeting requests
 ----------------
 
