@@ -3,11 +3,11 @@ Lofoten-TDFE
 
 Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver, built as a full chip in IHP SG13G2. It takes blocks of 512 QPSK symbols from four hydrophone channels, equalizes each block over up to four turbo passes, and exchanges LLRs with the FPGA that runs the channel decoder. The core runs at 115 MHz (8.70 ns) with nine 512x32 SRAMs in a QFN-56 pad ring.
 
-![Routed trial layout: pad ring, nine SRAMs, power grid and routing](doc/layout.png)
+![Routed layout: pad ring, nine SRAMs, power grid and routing](doc/layout.png)
 
-The routed trial of 04:39 (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
+The routed layout of the release configuration (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
 
-The chip is **not signed off**. The trial netlist places at 8.70 ns in CI, and a first pass outside CI has taken it through scan stitching, clock trees and routing to a merged GDS with seal ring and fill, which still misses the density rules (runs/first-route.rst). A first whole sign-off run on that trial passed LVS, electrical and the shift and capture slack, and failed on causes listed in runs/first-signoff.rst. The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too.
+The chip is **not signed off**. `make signoff` builds it from a clean checkout to a GDS with seal ring and fill, runs the `signoff` command and the project's own checks. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die. The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too. One of them is a fault of the command (its top-layer check counts the bond pads' TopMetal2 port pins as signal routing), for which `make check-signal-layers` stands in.
 
 Targets
 -------
@@ -16,15 +16,32 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated. Each figure names the run
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func | no violation | +0.54 ns after placement repair (ideal clocks, -3.14 ns after global placement); +0.16 ns routed and extracted in the flow's own report | make ci on a clean checkout of 73ad9b3; routed trial of 04:39 |
-| hold | no violation | +0.06 ns routed and extracted, worst of slow and fast, flow's report | routed trial of 04:39 |
-| starting utilization | 52% | 52.3% (scan netlist over core less macros) | make ci on a clean checkout of 73ad9b3 |
-| core_clk insertion from the pad | 3.5 ns or less | 1.92 to 2.23 ns from the pad output, 4.40 to 4.71 ns from the port with the extracted pad pin net | routed trial of 04:39 |
-| skew across flops and SRAM clock pins | 0.6 ns or less | 0.31 ns | routed trial of 04:39 |
-| hold buffers | 8% of cell area or less | not measured by the project's script yet | |
-| static IR drop | 3% per rail or less | not measured yet | |
-| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run in make ci, 73ad9b3 |
-| cells | about 31,000 planned | 59,451 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification | make ci on a clean checkout of 73ad9b3 |
+| setup, func | no violation | +0.47 ns (sign-off); +0.61 ns in the flow's extracted report of the release configuration | whole sign-off run of 06:27, 2aa0ac2; routing run r7, 3ca6f87 |
+| hold, func, shift and capture | no violation | func passes at every corner (sign-off); shift and capture -0.46 ns there, +0.08 and +0.10 ns in the flow's report after the test-mode trees were lined up | whole sign-off run of 06:27; routing run r7 |
+| starting utilization | 52% | 51.9% (scan netlist over core less macros) | make ci on a clean checkout, fixed at RTL freeze |
+| core_clk insertion from the pad | 3.5 ns or less | 1.96 to 2.16 ns from the pad cell's input pin | make signoff own checks, release configuration (r7 layout) |
+| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns; 0.05 to 0.13 ns within each SRAM's group (its clock pin and its read registers) | as above |
+| io_clk insertion at the input capture flops | 2.0 ns or less | 1.71 ns at most | as above |
+| hold buffers | 8% of cell area or less | 2.51% (2,238 cells, 33,329 um2) | as above |
+| static IR drop | 3% per rail or less | not measured yet: the routed netlist's workload timed out | whole sign-off run of 06:27 |
+| clock-tree slew | only if the SDC limits it | the SDCs set no clock-path slew limit, so the project does not measure it; the sign-off's clock-pin slew check passes | whole sign-off run of 06:27 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | passes | make signoff own checks |
+| scan shift | every chain shifts | 8 chains of 1,323 to 1,330 registers, 0 mismatches | make signoff own checks |
+| density | the kit's rules | every density rule passes; Activ 40.0%, GatPoly 20.6%, Metal2 38.7% on the routed trial | the kit's density run on the filled trial GDS |
+| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run |
+| cells | about 31,000 planned | 59,768 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification | synthesis of the frozen RTL, 007ba4d |
+
+Hand-over
+---------
+
+| item | where |
+|---|---|
+| GDS with seal ring and fill, LEF abstract, Liberty at the slow and fast corner, routed netlist, SPEF, SDC by mode | `make handoff`, in build/handoff |
+| pad list and bond map | the interface document, section Pins |
+| clock report, insertion and skew per macro group | `make check-clocks`, in the routing flow's reports (6_clock.rpt) |
+| SPI register map | the interface document, section Registers |
+
+The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh.
 
 Documents
 ---------
@@ -44,7 +61,13 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run and the mutants), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. Other targets:
+It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. It takes about 16 minutes.
+
+The sign-off, outside CI (about two and a half hours, most of it DRC and the gate-level runs of the routed netlist):
+
+    make signoff
+
+It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `signoff run` on it in every mode at every corner, and then the project's own checks of what the command does not measure, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew per SRAM group, and hold-buffer area. It fails unless the verdict is SIGNOFF PASS and every own check passes. `make check-own-cases` shows each own check failing on its bad input. Other targets:
 
 | target | does |
 |---|---|
@@ -53,8 +76,10 @@ It runs the model's tests, the sign-off's checks of the RTL (lock, design descri
 | `make timing` | slack at both corners after placement repair |
 | `make equiv` | placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make picture` | doc/layout_placed.png from the placed DEF |
-| `make route-picture` | doc/layout.png from the routed trial |
+| `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
+| `make route-report` | slack in every mode on the routed layout, and the clock report |
+| `make handoff` | the hand-off views |
+| `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
