@@ -34,4 +34,4 @@ In the routing trials global route ended with edges over capacity but no edge sh
      - 108%, 86 edges at u_p1's corner
      - +0.50 ns
 
-We kept r2 (commit 00bc723). The pin-edge keep-out moved the crowding rather than removing it, and the wider west strip pushed the P memories east into the lanes' own wiring. With the later tree and scan changes the same floorplan gave 85 tracks on 78 edges (the release configuration, run r7 in runs/test-trees.rst), again with 0 violations after detailed routing. Global route is not yet free of overflow; the remaining spots lie at the corners of u_p1 and u_p0.
+We kept r2 (commit 00bc723). The pin-edge keep-out moved the crowding rather than removing it, and the wider west strip pushed the P memories east into the lanes' own wiring. With the later tree and scan changes the same floorplan gave 85 tracks on 78 edges (the release configuration, run r7 of the record on the test-mode clock trees), again with 0 violations after detailed routing. Global route is not yet free of overflow; the remaining spots lie at the corners of u_p1 and u_p0.

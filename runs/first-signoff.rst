@@ -40,4 +40,4 @@ Diagnosis and next steps:
 - The scan flops' Liberty timing checks at SCD have no SCE condition, so func times the scan paths. constraints/func.sdc and capture.sdc need false paths to the scan inputs, and shift.sdc to the functional inputs, with their reasons, in a form that matches before and after the scan swap.
 - [[inserted]] should hold test_mode at 0 as well as scan_en, and the lockup latches need an [[allow]] entry with their reason.
 - The [[crossing]] entries follow from the crossings report's drafts: Gray pointers and toggles as synchronizers, rst_n as reset, FIFO words and held registers as qualified.
-- The GDS needs the seal ring and a fill that meets Activ, GatPoly and Metal2 density (runs/first-route.rst).
+- The GDS needs the seal ring and a fill that meets Activ, GatPoly and Metal2 density (the record of the first routing pass).

@@ -1,7 +1,7 @@
 Test-mode clock trees, scan paths and the second whole sign-off run
 ===================================================================
 
-Runs: ``make signoff`` on commit 2aa0ac2 at 06:27 (the routed layout with the column-gap floorplan, then the sign-off command, 8 jobs), and the routing flow to the routed report (``make route-report``) as r5 and r7, 4 threads, each on the RTL of commit 007ba4d. The sign-off run's record of what passed is in runs/whole-signoff-2.rst.
+Runs: ``make signoff`` on commit 2aa0ac2 at 06:27 (the routed layout with the column-gap floorplan, then the sign-off command, 8 jobs), and the routing flow to the routed report (``make route-report``) as r5 and r7, 4 threads, each on the RTL of commit 007ba4d. What that sign-off run passed is in its own record, the second whole run.
 
 What the sign-off run showed
 ----------------------------

@@ -51,4 +51,4 @@ Run: ``make signoff`` on commit 2aa0ac2, started 06:27 on 2026-12-25 with an emp
 
 The notes say what the run left out: the antenna check does not cover the inputs of the bond pads and the 16 mA output pads, which have no antenna area in their LEF; 558 of 33,373 compare points of the equivalence check rest on 20,000 random cycles rather than a proof; the crossing check does not search the shift mode.
 
-The routed netlist runs about eight times slower than the synthesized one in the gate-level simulator (the SPI run took 120 s against 15 s), so its workload needs about an hour; the configuration now allows four times the default time-out. The other fixes are described in runs/test-trees.rst.
+The routed netlist runs about eight times slower than the synthesized one in the gate-level simulator (the SPI run took 120 s against 15 s), so its workload needs about an hour; the configuration now allows four times the default time-out. The other fixes are described in the record on the test-mode clock trees.
