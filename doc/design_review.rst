@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - llr_in_data may change 2.0 ns after io_clk; with 2.5 ns of io_clk insertion at the north capture flops hold fails by about 0.5 ns. In shift, scan_in on the core tree misses hold by about 1.5 ns.
      - serious
      - Inputs may pass a load enable and hold-delay cells; input capture flops at 2.0 ns of io_clk insertion or less; scan_in paths get about 1.6 ns of delay cells.
-     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout. Result: func setup and hold pass at every corner in the whole sign-off run of 06:27; io_clk reaches the input capture flops in 1.71 ns at most (clock report, run r7); shift and capture hold, -0.46 ns in that run, met in the flow's extracted report after the test-mode trees were lined up (run r7, in the run record on the test-mode clock trees).
+     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout. Result: func setup and hold pass at every corner in the whole sign-off run of 06:27; io_clk reaches the input capture flops in 1.71 ns at most (clock report, run r7); shift and capture hold, -0.46 ns in that run, met after the test-mode trees were lined up, and every mode passes at every corner in the release sign-off run of 08:44 (hold +0.065 ns at worst).
    * - DR-7
      - Hold at the SRAM inputs is 0.9 to 1.1 ns at the slow corner against 0.4 ns of flop clock-to-output, so a balanced tree gives about -0.7 ns.
      - serious

@@ -116,4 +116,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - 0 router violations
      - 1,325,231 placed, hold buffers 2.51%
      - test-trees.rst
-
+   * - 08:44 make signoff, release run on a clean clone
+     - 007ba4d (frozen)
+     - sign-off, SIGNOFF OPEN
+     - 63,817 synthesized cells (synth_cells)
+     - +0.547 func, +1.903 shift and capture
+     - 0
+     - +0.065
+     - 85 tracks on 78 edges
+     - drc passes, lvs 24 of 24
+     - 1,325,230 placed, hold buffers 2.51%
+     - whole-signoff-3.rst

@@ -7,29 +7,32 @@ Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channe
 
 The routed layout of the release configuration (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
 
-The chip is **not signed off**. `make signoff` builds it from a clean checkout to a GDS with seal ring and fill, runs the `signoff` command and the project's own checks. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die. The open items stand in signoff/pending; the sign-off accepts a single list, so the bench's items are there too. One of them is a fault of the command (its top-layer check counts the bond pads' TopMetal2 port pins as signal routing), for which `make check-signal-layers` stands in.
+The chip is **not signed off**. The release run of `make signoff` on a clean checkout (08:44, commit f14cba6) built it from synthesis to a GDS with seal ring and fill and gave SIGNOFF OPEN: 27 checks pass, among them slack in every mode at every corner, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs, and every own check passes. Two items stay open in signoff/pending. The mutation score is 80% against 85%, with survivors that no pin shows. The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` stands in. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die.
 
 Targets
 -------
 
-Slow corner (1.08 V, 125 C) with 5% OCV unless stated. Each figure names the run that made it; the runs are recorded in runs/.
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Figures are from the release run of 08:44 (sign-off and own checks, runs/signoff.csv) unless another run is named.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| setup, func | no violation | +0.47 ns (sign-off); +0.61 ns in the flow's extracted report of the release configuration | whole sign-off run of 06:27, 2aa0ac2; routing run r7, 3ca6f87 |
-| hold, func, shift and capture | no violation | func passes at every corner (sign-off); shift and capture -0.46 ns there, +0.08 and +0.10 ns in the flow's report after the test-mode trees were lined up | whole sign-off run of 06:27; routing run r7 |
-| starting utilization | 52% | 51.9% (scan netlist over core less macros) | make ci on a clean checkout, fixed at RTL freeze |
-| core_clk insertion from the pad | 3.5 ns or less | 1.96 to 2.16 ns from the pad cell's input pin | make signoff own checks, release configuration (r7 layout) |
-| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns; 0.05 to 0.13 ns within each SRAM's group (its clock pin and its read registers) | as above |
-| io_clk insertion at the input capture flops | 2.0 ns or less | 1.71 ns at most | as above |
-| hold buffers | 8% of cell area or less | 2.51% (2,238 cells, 33,329 um2) | as above |
-| static IR drop | 3% per rail or less | not measured yet: the routed netlist's workload timed out | whole sign-off run of 06:27 |
-| clock-tree slew | only if the SDC limits it | the SDCs set no clock-path slew limit, so the project does not measure it; the sign-off's clock-pin slew check passes | whole sign-off run of 06:27 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | passes | make signoff own checks |
-| scan shift | every chain shifts | 8 chains of 1,323 to 1,330 registers, 0 mismatches | make signoff own checks |
-| density | the kit's rules | every density rule passes; Activ 40.0%, GatPoly 20.6%, Metal2 38.7% on the routed trial | the kit's density run on the filled trial GDS |
-| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes | bench workload run |
-| cells | about 31,000 planned | 59,768 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification | synthesis of the frozen RTL, 007ba4d |
+| target | limit | measured |
+|---|---|---|
+| setup, func, shift and capture | no violation | +0.547, +1.903 and +1.903 ns |
+| hold, every mode and corner | no violation | +0.065 ns at worst (shift, fast corner) |
+| starting utilization | 52% | 51.9% by the plan's definition (scan netlist over core less macros), fixed at RTL freeze; 56.1% for the globally placed cells |
+| core_clk insertion from the pad | 3.5 ns or less | 1.96 to 2.16 ns from the pad cell's input pin |
+| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns (0.39 ns latest late against earliest early); 0.05 to 0.13 ns within each SRAM's group. The sign-off's own clock_skew_ns figure reads 0.77 ns, by a definition we have not reconciled with the target's |
+| io_clk insertion at the input capture flops | 2.0 ns or less | 1.71 ns at most; 1.70 ns at the east output flops |
+| hold buffers | 8% of cell area or less | 2.51% (2,238 cells, 33,329 um2) |
+| static IR drop | 3% per rail or less | 0.25% (3.0 mV) |
+| clock-tree slew | only if the SDC limits it | the SDCs set no clock-path slew limit, so the project does not measure it; the sign-off's clock-pin slew is 64 ps |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | passes |
+| scan shift | every chain shifts | 8 chains of 1,323 to 1,330 registers, 0 mismatches |
+| density and DRC | the kit's rules | pass |
+| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes |
+| power | none | 41.1 mW in the workload |
+| cells | about 31,000 planned | 59,768 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification |
+
+Global route still leaves 85 tracks over capacity on 78 edges near the corners of the P memories, which detailed routing clears (0 violations).
 
 Hand-over
 ---------
@@ -63,7 +66,7 @@ The test command, which CI runs on every landing:
 
 It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. It takes about 16 minutes.
 
-The sign-off, outside CI (about two and a half hours, most of it DRC and the gate-level runs of the routed netlist):
+The sign-off, outside CI (about two and a half hours, most of it DRC and the gate-level runs of the routed netlist, whose workload takes 53 minutes):
 
     make signoff
 
