@@ -73,8 +73,13 @@ load_ff = 10000.0
 
 # GOALS
 
-# Core clock cycles per symbol of all four channels, per pass. At one lane, the slowest
-# accepted configuration, about 1,700; four passes of a block then fit well inside a 100 ms packet.
+# Core clock cycles per symbol of all four channels, per pass, at two lanes: about 1,000, so
+# four passes of a block take about 18 ms, well inside a 100 ms packet.
 [[goal]]
 figure = "bench_symbol_cycles"
-max = 1800
+max = 1060
+
+# Die outline fixed at RTL freeze from 52% starting utilization: 2,487 um square with its pad ring.
+[[goal]]
+figure = "die_area_um2"
+max = 6190000

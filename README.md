@@ -28,7 +28,8 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | passes |
 | scan shift | every chain shifts | 8 chains of 1,323 to 1,330 registers, 0 mismatches |
 | density and DRC | the kit's rules | pass |
-| symbol time, four passes | 1,800 core_clk cycles or less | 1,007 at two lanes |
+| symbol time, each pass | 1,060 core_clk cycles or less at two lanes | 1,007 |
+| die area | 6,190,000 um2 or less (the frozen outline) | 6,185,169 um2 (2,487 um square) |
 | power | none | 41.1 mW in the workload |
 | cells | about 31,000 planned | 59,768 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification |
 
