@@ -426,6 +426,20 @@ check-own-cases: $(FINISH_STAMP)
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
 	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
+	! python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
+	  --pins tests/cases/bond_map_swapped.rst --out $(FLOW_WORK)/cases/bond_map.rst
+	! python3 scripts/bond_map.py --def tests/cases/bond_map_cut.def $(BOND_MAP_LEFS) \
+	  --pins doc/interface.rst --out $(FLOW_WORK)/cases/bond_map.rst
+
+# BOND MAP
+# Package pin, pad and bond pad centre of every pad of the routed layout, in the order of the
+# interface document's pin table, which the script checks.
+BOND_MAP_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
+.PHONY: bond-map
+
+bond-map: $(FINISH_STAMP)
+	python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
+	  --out doc/bond_map.rst
 
 # HAND-OFF VIEWS
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and
