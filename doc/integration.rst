@@ -1,0 +1,301 @@
+Lofoten-TDFE integration notes
+==============================
+
+Lofoten-TDFE sits on the sonar board between the acoustic front end, which drives its sample port, and the FPGA that runs the channel decoder, which exchanges LLRs with it and configures it over SPI. It comes in a QFN-56 package with 14 pads a side, on a 2,487 um square die in IHP SG13G2. These notes collect what the board and its test need: supplies, power-up, clocks, timing at the pins, scan test and the views we hand over. The pins themselves, the registers and the block sequence are in the interface document, and the position of every bond pad is in the Lofoten-TDFE bond map.
+
+Unless another run is named, figures come from the release sign-off run of 08:44 on commit f14cba6 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release run on the frozen RTL). Nothing in these notes has been measured on silicon.
+
+Supplies
+--------
+
+The core runs from VDD and the pad ring's drivers and receivers from IOVDD. The sign-off timed the chip at the kit's corners, which give the supply ranges that were checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - nominal
+     - timed from (slow corner, 125 C) to (fast corner, -40 C)
+   * - VDD, core
+     - 1.2 V
+     - 1.08 V to 1.32 V
+   * - IOVDD, pad ring
+     - 3.3 V
+     - 3.0 V to 3.6 V
+
+Every side has one VDD/VSS pair and one IOVDD/IOVSS pair, on adjacent pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 6
+     - 7
+     - 8
+     - 9
+   * - south
+     - 18
+     - 19
+     - 24
+     - 25
+   * - east
+     - 34
+     - 35
+     - 36
+     - 37
+   * - north
+     - 48
+     - 49
+     - 50
+     - 51
+
+The core takes its supply from all four VDD/VSS pairs through a ring on the two top metals, so every pair must be bonded and connected on the board. The same holds for the four IOVDD/IOVSS pairs, which feed the pad ring's own supply rails.
+
+The chip draws 41.1 mW in the workload, of which 12.0 mW is clock power. That is the sign-off's power check on the routed netlist with extracted parasitics, in the functional mode at the sign-off's typical corner (1.2 V, 25 C), with core_clk at 115 MHz and the activity of the testbench's workload. Glitches are not counted. The static IR drop at that power is 3.0 mV (0.25% of VDD), with VDD and VSS fed at the four core supply pads. The pads' own current is left out of that analysis.
+
+The layout adds almost no decoupling. Its rows are filled with plain fill cells, with a single decap cell among them, so every supply needs its decoupling on the board, next to each adjacent pin pair. Only static IR drop was analysed, so the documents give no capacitance value. The current steps at the clock edges (12.0 mW of clock power at 115 MHz) were not simulated.
+
+Power-up and reset
+------------------
+
+The documents give no order for raising VDD and IOVDD. rst_n must be held low while the supplies come up and the clocks start, and for at least 16 io_clk cycles (640 ns at 25 MHz) once core_clk and io_clk are both running. The reset inside the chip is synchronous, and rst_n reaches each clock domain through a two-flop synchronizer, so a reset given while a clock is stopped is not seen. During reset spi_cs_n should be high, which clears the SPI front end. test_mode and scan_en must be low whenever the chip runs on the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - acts on
+     - length
+     - first access after it
+   * - rst_n low
+     - everything, the register file included
+     - at least 16 io_clk cycles with both clocks running
+     - the ports open within 12 io_clk cycles after rst_n rises. The testbench starts its SPI configuration only after those 12 cycles, and we keep that order
+   * - CTRL.RST_IO
+     - the port logic on io_clk, the three crossing FIFOs and the block in progress
+     - at most 16 io_clk cycles, CTRL.RST_IO reads 1 until it has ended
+     - a new frame, starting with smp_first, once the bit reads 0. SPI stays usable throughout
+   * - CTRL.RST_CORE
+     - as RST_IO, and the datapath state on core_clk (tracker, tap selector, equalizer)
+     - as RST_IO
+     - as RST_IO
+   * - spi_cs_n high
+     - the SPI bit counter and shift register
+     - at least 100 ns
+     - the next SPI frame
+
+Both soft resets keep the register file, IRQ_STATUS and the counters, and the interface document, section Resets, lists what else each keeps. A soft reset that finds a block in progress sets IRQ_STATUS.ABORT, and the decoder must drop every LLR of that block. All registers come out of rst_n at their reset values, so CTRL.ENABLE is clear and no frame is accepted until the host sets it. A read while rst_n is low returns 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - setup uncertainty
+     - hold uncertainty
+   * - core_clk
+     - 15, south
+     - 115 MHz (8.70 ns)
+     - 0.261 ns
+     - 0.05 ns
+   * - io_clk
+     - 16, south
+     - 25 MHz (40 ns)
+     - 1.2 ns
+     - 0.05 ns
+   * - spi_sclk
+     - 20, south
+     - up to 10 MHz (100 ns)
+     - 3.0 ns
+     - 0.05 ns
+
+The three clocks are asynchronous to each other, and the board needs no phase relation between them. The uncertainties are the specification's, 3% of each period for setup, and they are the only allowance the timing makes for the clock sources. The jitter of each board clock must fit inside its figure. Every register takes the rising edge, but the constraints give each clock a 50% duty cycle, and the pulse widths at the flops and SRAM clock pins were checked against that half period. No other duty cycle was timed.
+
+core_clk enters the south-west pad and reaches the flops and SRAM clock pins 1.96 to 2.16 ns after the pad cell's input. io_clk and spi_sclk pass through the test clock muxes. io_clk reaches its input capture flops 1.71 ns after its pad at most. The chip's own insertion lies inside the port budgets below, so the board does not add it. spi_sclk idles low and may stop between frames. core_clk and io_clk must run whenever the chip is expected to work. A read returns 0 while core_clk is stopped, and the sample FIFO can overflow only then.
+
+Board timing
+------------
+
+Every budget counts from the rising edge of the clock at the chip's own pin. The board must cover the trace delays and the skew between the clock at the chip and at the FPGA. The constraints of the functional mode give these budgets, and the release run met them at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - the board must
+   * - smp_data[7:0], smp_valid, smp_first, llr_in_data[7:0], llr_in_valid, llr_out_ready
+     - hold each input valid from 20 ns after a rising edge of io_clk to 2 ns after the next rising edge
+   * - llr_in_ready, llr_out_data[7:0], llr_out_valid, irq
+     - sample each output 12 ns or more after the io_clk edge that launched it, and at the next edge at the latest (0 ns of hold)
+   * - spi_cs_n, spi_mosi
+     - change each input 45 ns after a rising edge of spi_sclk, which the constraints take as both the earliest and the latest change
+   * - spi_miso
+     - sample it at the next rising edge of spi_sclk. It is valid at most 55 ns after the edge that launched it, which leaves the host 45 ns
+   * - rst_n
+     - nothing beyond its minimum length, since it is asynchronous
+   * - test_mode, scan_en
+     - tie them low
+
+The chip's own needs at the pins are far smaller than these budgets. The Liberty models of the hand-off give them for each port against its clock, and the bounds below are taken over both corners and over every load and input slew in their tables (``make handoff`` at 12:02 on the release run's routed layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+     - clock-to-output
+   * - io_clk inputs
+     - 6.3 ns or less
+     - 1.2 ns or less
+     -
+   * - io_clk outputs
+     -
+     -
+     - 1.9 to 8.1 ns
+   * - spi_cs_n, spi_mosi
+     - 7.6 ns or less
+     - 0 ns or less
+     -
+   * - spi_miso
+     -
+     -
+     - 2.0 to 8.0 ns
+
+A mode-0 host changes spi_mosi at the falling edge, 50 ns after the rising edge at 10 MHz, which is later than the 45 ns of the constraints. The chip needs the new bit only 7.6 ns before the next rising edge, so about 40 ns remain for the host's own output delay and the traces.
+
+Every output pad is a 16 mA driver (sg13g2_IOPadOut16mA) and was timed with 10 pF on its pin. That load lies inside the pad's delay tables but above the Liberty's limits of 2.1 pF and 1.2 ns, so the constraints set 12 pF and 5 ns at the pad pins instead. The board should keep each output at 10 pF or less, which is what was timed, and never above 12 pF. The inputs were timed with the edges of a strong core buffer (sg13g2_buf_4) at each pad. The board's own edge rates were not modelled.
+
+SPI runs in mode 0, with spi_sclk idle low. The chip samples spi_mosi on rising edges, and it launches spi_miso on rising edges too, half a period before a plain mode-0 target would. Each read bit is therefore on the wire from just after one rising edge until just after the next, and the host samples it at that next edge. The frame layout is that of the interface document, section SPI: a write is 24 clocks and a read 32 clocks, with data bit 15 sampled at edge 17 and bit 0 at edge 32. For a host's SPI controller this means:
+
+- Mode 0 (CPOL 0, CPHA 0), MSB first, transfers of 3 bytes for a write and 4 bytes for a read. The register value arrives in the third and fourth bytes of a read, and the first two bytes read back 0.
+- Sampling exactly on the rising edge. A controller option that delays sampling, or samples at the end of the bit time, must be off, because spi_miso changes right after each rising edge at the pin.
+- A hold time at its sampling edge that, with the trace delays and the skew between its clock and the chip's, stays below the chip's fastest clock-to-output of 2.0 ns. The constraints give the host 0 ns of hold at the chip's pin, so a host that needs more is covered by this model figure alone, not by the sign-off.
+- spi_cs_n high for at least 100 ns between frames.
+
+Test
+----
+
+The chip has full scan with 8 chains. With test_mode high the test clock muxes put the io_clk and spi_clk trees on the core_clk pad, so every register runs from core_clk (pin 15). Chain i takes its scan input on llr_in_data[i] and drives its scan output on llr_out_data[i], through a mux behind the output flop. test_mode also blocks the clear of the SPI front end by spi_cs_n. scan_en high shifts the chains, and clock gates pass the clock while it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in, pin
+     - scan out, pin
+     - registers
+   * - 0
+     - llr_in_data[0], 56
+     - llr_out_data[0], 29
+     - 1,323
+   * - 1
+     - llr_in_data[1], 55
+     - llr_out_data[1], 30
+     - 1,327
+   * - 2
+     - llr_in_data[2], 54
+     - llr_out_data[2], 31
+     - 1,330
+   * - 3
+     - llr_in_data[3], 53
+     - llr_out_data[3], 32
+     - 1,330
+   * - 4
+     - llr_in_data[4], 52
+     - llr_out_data[4], 33
+     - 1,329
+   * - 5
+     - llr_in_data[5], 47
+     - llr_out_data[5], 38
+     - 1,330
+   * - 6
+     - llr_in_data[6], 46
+     - llr_out_data[6], 39
+     - 1,329
+   * - 7
+     - llr_in_data[7], 45
+     - llr_out_data[7], 40
+     - 1,330
+
+The chains hold 10,628 registers and 11 lockup latches, which add no shift cycle (scan stitching of the release run). Loading or unloading every chain takes 1,330 shift cycles, 53.2 us at the shift clock.
+
+The shift clock is 25 MHz (40 ns) on core_clk, and the tester keeps the board's io_clk budgets against it at the pins: inputs valid from 20 ns after a rising edge to 2 ns after the next, outputs sampled 12 ns after the launching edge. Shift met setup by 1.903 ns at the slow corner and hold by 0.065 ns at the fast corner. The scan shift simulation of the routed netlist passed every chain with 0 mismatches.
+
+The capture cycle (test_mode 1, scan_en 0) runs at the same 40 ns period with the same tester budgets, and is timed as a mode of its own. In it all three trees run from the core_clk pad, so paths that cross between asynchronous clocks in normal operation are timed with hold as well. Capture met setup by 1.903 ns and hold by 0.067 ns. scan_en and test_mode are constants in each mode's timing, so the switch of scan_en between shift and capture is not timed. The tester should therefore change it only while core_clk is held low, and leave it time to settle before the next rising edge. We have no figure for how long scan_en takes to reach every register.
+
+The register order of each chain is written by the routing flow to build/flow/scan/chain_order.txt, for pattern generation. It is not part of the hand-off views.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. It was run at 12:02 on the release run's routed layout and finished without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner and parasitics
+     - made by
+   * - lofoten_tdfe.gds
+     - the chip with seal ring and metal fill
+     - none
+     - ``make chip-gds``: the routing flow's GDS, to which flow/metal_fill.py adds seal ring and fill. The sign-off's DRC and LVS ran on it
+   * - lofoten_tdfe.lef
+     - abstract of the whole die, 2,487 um square: 44 pins on TopMetal2 at the bond pads (the 40 signals, and the four supply nets with a port at each of their bond pads), and every metal layer blocked over the die
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database (flow/handoff.tcl)
+   * - lofoten_tdfe_slow.lib
+     - timing model of the functional mode: setup and hold at the inputs, clock-to-output at the outputs, clock pins with their limits
+     - slow corner (cells and SRAMs at 1.08 V and 125 C, pads at 3.0 V), the routed parasitics
+     - ``write_timing_model`` with propagated clocks after reading constraints/func.sdc and the SPEF below, with only that corner's libraries loaded
+   * - lofoten_tdfe_fast.lib
+     - as the slow model
+     - fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C, pads at 3.6 V), the same parasitics
+     - as the slow model, in a session of its own
+   * - lofoten_tdfe.v
+     - routed netlist with scan flops, lockup latches, clock trees and hold buffers
+     - none
+     - the routing flow's finishing step
+   * - lofoten_tdfe.spef
+     - parasitics of every routed net
+     - one extraction with the platform's single set of extraction rules, no RC corner
+     - the routing flow's finishing step
+   * - func.sdc, shift.sdc, capture.sdc, scan_inputs.sdc, functional_inputs.sdc
+     - the constraints of the three modes
+     - the specification's periods and uncertainties, 5% OCV
+     - copied from constraints/. func and capture take scan_inputs.sdc beside them, shift takes functional_inputs.sdc
+
+The Liberty models carry the flow's one extraction at both corners, while the sign-off extracts each corner afresh, so the models are close to the signed-off timing without being the same. Three further limits of the models:
+
+- A model leaves out the path exceptions that end at pins with ``-to`` (the synchronizer bounds and the bound on rst_n), so it can be tighter than the sign-off.
+- The output pins keep the pad Liberty's own limits (2.1 pF and 1.2 ns in the slow model, 6.5 pF and 1.2 ns in the fast one), not the 12 pF and 5 ns of the constraints. A tool that reads them will flag the 10 pF board load.
+- Both models map IOVDD to the core voltage (1.08 V in the slow model, 1.32 V in the fast one), not the pads' 3.0 V and 3.6 V. The pad delays in the tables are the pads' own, but a tool that reads supply voltages from the model gets IOVDD wrong.
+
+What stays open
+---------------
+
+The chip is not signed off. Two items stay open in the sign-off's pending list:
+
+- The mutation score is 80% (24 of 30 mutants caught) against 85%. The survivors change no output at any pin, or only words that the interface document leaves undefined.
+- The sign-off's top-layer check counts the TopMetal2 pins of the 40 signal bond pads as signal routing above Metal5. ``make check-signal-layers`` shows that no routed wire of a signal net lies above Metal5, and stands in for it.
+
+The release run also left these unchecked:
+
+- antenna rules at the inputs of the bond pads and of the 16 mA output pads, whose LEF gives no antenna area
+- the crossing search in shift, and glitch power
+- the pads' own current in the IR analysis, and any dynamic IR drop
+- the 684 Pad.fR markers where a bond pad meets its I/O cell, which the sign-off counts as inside black boxes
+- the sign-off's clock skew figure of 0.77 ns against the project's own 0.20 ns, by definitions not yet reconciled
+
+For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The hand-off models' supply map and output limits are listed under Hand-off views.
