@@ -41,7 +41,7 @@ Hand-over
 | item | where |
 |---|---|
 | GDS with seal ring and fill, LEF abstract, Liberty at the slow and fast corner, routed netlist, SPEF, SDC by mode | `make handoff`, in build/handoff |
-| pad list and bond map | the interface document, section Pins |
+| pad list and bond map | the interface document, section Pins, and the bond map (`make bond-map`) |
 | clock report, insertion and skew per macro group | `make check-clocks`, in the routing flow's reports (6_clock.rpt) |
 | SPI register map | the interface document, section Registers |
 
@@ -53,6 +53,8 @@ Documents
 - doc/specification.rst: the algorithm and its number formats, units and schedule, memories, clocks, resets and test.
 - doc/interface.rst: pins, registers, the block sequence and what happens where requests meet.
 - doc/design_review.rst: the review findings and the test or run that covers each.
+- doc/integration.rst: supplies, reset, clocks, board timing, scan test and the hand-off views, for the sonar board and its test.
+- doc/bond_map.rst: package pin, pad cell and bond pad centre of every pad, generated from the routed layout by `make bond-map`.
 - runs/: the table of layout runs and a record of each run that decided something.
 - tools/README.rst: the tools, their versions and which one runs each step.
 
@@ -83,6 +85,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
 | `make route-report` | slack in every mode on the routed layout, and the clock report |
 | `make handoff` | the hand-off views |
+| `make bond-map` | doc/bond_map.rst from the routed layout, checked against the interface document's pin table |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
