@@ -185,7 +185,7 @@ The front end should hold each frame until IRQ_STATUS.DONE of the previous block
 SPI
 ---
 
-SPI runs in mode 0 (clock idle low). The chip samples spi_mosi on rising edges of spi_sclk and launches spi_miso on rising edges, one bit after the master would launch it in plain mode 0, so the master samples each read data bit one rising edge after it was launched. A frame starts with spi_cs_n falling and begins with a command byte, most significant bit first.
+SPI runs in mode 0 (clock idle low). The chip samples spi_mosi on rising edges of spi_sclk and launches spi_miso on rising edges too, half a period earlier than a plain mode-0 device, which changes it on the falling edge. The master samples each read data bit at the next rising edge, as in plain mode 0, so the bit stands for a whole period before it is sampled and for the chip's clock-to-output after. A frame starts with spi_cs_n falling and begins with a command byte, most significant bit first.
 
 .. list-table::
    :header-rows: 1
