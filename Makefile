@@ -426,6 +426,7 @@ check-own-cases: $(FINISH_STAMP)
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
 	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
+	$(MAKE) --no-print-directory check-handoff-cases
 
 # HAND-OFF VIEWS
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and
@@ -449,4 +450,51 @@ handoff: $(GDS_STAMP)
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILE=constraints/func.sdc \
 	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
 	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || (tail -20 $(HANDOFF_DIR)/fast.log; false)
+	for corner in slow fast; do \
+	  $(call handoff_abstract,$(HANDOFF_DIR)/lofoten_tdfe.lef,$(HANDOFF_DIR)/lofoten_tdfe_$$corner.lib,$(HANDOFF_DIR)/check_$$corner.log) \
+	    || exit 1; \
+	done
+	$(call handoff_gds,$(HANDOFF_DIR)/lofoten_tdfe.v,$(HANDOFF_DIR)/check_gds.log)
+	for mode in func shift capture; do \
+	  exceptions=scan_inputs; [ $$mode = shift ] && exceptions=functional_inputs; \
+	  $(call handoff_sdc,$(HANDOFF_DIR)/$$mode.sdc,$(HANDOFF_DIR)/$$exceptions.sdc,$(HANDOFF_DIR)/check_$$mode.log) || exit 1; \
+	done
 	ls -l $(HANDOFF_DIR)
+
+# HAND-OFF READ-BACK
+# Each view is read back by the tool that would use it, and any warning fails: the LEF abstract with
+# each corner's Liberty model under a board netlist in OpenROAD, the netlist's cells against the
+# GDS's top cell in KLayout, and each mode's constraints on the routed netlist in OpenROAD.
+HANDOFF_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef
+
+# $(call handoff_abstract,LEF,LIBERTY,LOG)
+handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board.v \
+  openroad -exit scripts/check_handoff_abstract.tcl > $(3) 2>&1 && grep "^HANDOFF PASS" $(3) \
+  || (grep -v "^\[INFO" $(3) | tail -20; false))
+# $(call handoff_gds,NETLIST,LOG)
+handoff_gds = ($(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/lofoten_tdfe.gds --netlist $(1) \
+  --def $(ROUTE_RESULTS)/6_final.def > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
+# $(call handoff_sdc,MODE_SDC,EXCEPTIONS,LOG)
+handoff_sdc = (LEFS="$(HANDOFF_LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_FILE=$(HANDOFF_DIR)/lofoten_tdfe.v \
+  MODE_SDC=$(1) MODE_EXCEPTIONS=$(2) openroad -exit scripts/check_handoff_sdc.tcl > $(3) 2>&1 \
+  && grep "^HANDOFF PASS" $(3) || (grep -v "^\[INFO" $(3) | tail -20; false))
+
+# Each read-back must fail on its bad input: a LEF without a pin, a Liberty model with a pin
+# renamed, a netlist with one cell taken out and an exception on a pin that the memory lacks.
+.PHONY: check-handoff-cases
+HANDOFF_CASES := $(FLOW_WORK)/cases/handoff
+
+check-handoff-cases: handoff
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_lef_pin_dropped.sed $(HANDOFF_DIR)/lofoten_tdfe.lef > $(HANDOFF_CASES)/pin_dropped.lef
+	! $(call handoff_abstract,$(HANDOFF_CASES)/pin_dropped.lef,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(HANDOFF_CASES)/lef.log)
+	grep "^pin irq in the Liberty view, not in the LEF view" $(HANDOFF_CASES)/lef.log
+	sed -f tests/cases/handoff_lib_pin_renamed.sed $(HANDOFF_DIR)/lofoten_tdfe_fast.lib > $(HANDOFF_CASES)/pin_renamed.lib
+	! $(call handoff_abstract,$(HANDOFF_DIR)/lofoten_tdfe.lef,$(HANDOFF_CASES)/pin_renamed.lib,$(HANDOFF_CASES)/lib.log)
+	grep "^pin irq_n in the Liberty view, not in the LEF view" $(HANDOFF_CASES)/lib.log
+	sed -f tests/cases/handoff_cell_removed.sed $(HANDOFF_DIR)/lofoten_tdfe.v > $(HANDOFF_CASES)/cell_removed.v
+	! $(call handoff_gds,$(HANDOFF_CASES)/cell_removed.v,$(HANDOFF_CASES)/gds.log)
+	grep "^sg13g2_tiehi: .* in the netlist" $(HANDOFF_CASES)/gds.log
+	! $(call handoff_sdc,$(HANDOFF_DIR)/func.sdc,tests/cases/handoff_missing_pin.sdc,$(HANDOFF_CASES)/sdc.log)
+	grep "STA-0363.*u_energy.u_sram/B_ADDR" $(HANDOFF_CASES)/sdc.log

@@ -1,0 +1,1 @@
+0,/^ sg13g2_tiehi /{/^ sg13g2_tiehi /d}

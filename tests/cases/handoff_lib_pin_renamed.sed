@@ -1,0 +1,1 @@
+s/pin("irq")/pin("irq_n")/

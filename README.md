@@ -47,6 +47,8 @@ Hand-over
 
 The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh.
 
+`make handoff` reads every view back and fails on any warning. The LEF abstract and each corner's Liberty model are read in OpenROAD and linked under a board netlist (scripts/handoff_board.v), and their signal pins must agree with each other and with the board. The routed netlist's instances per cell must equal the cell references of the GDS's top cell, read with KLayout's Python module. Fill, decap, antenna and pad-ring filler cells, corners and bond pads are not in the netlist, so their GDS counts are held against the routed DEF instead, and the seal ring and metal fill are shapes of the top cell. Each mode's constraints, with its exceptions, are read on the routed netlist with the kit's slow Liberty, and any object that is not found fails. The Liberty models' supply pins and the SPEF are not read back. `make check-handoff-cases` shows each read-back failing on its bad input.
+
 Documents
 ---------
 
@@ -82,7 +84,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make early` | `signoff run --early` on the placed DEF |
 | `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
 | `make route-report` | slack in every mode on the routed layout, and the clock report |
-| `make handoff` | the hand-off views |
+| `make handoff` | the hand-off views, each read back |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
