@@ -321,9 +321,11 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 	  --work $(FLOW_WORK)/gds --out $(CHIP_GDS)
 	touch $@
 
+# The routed layout as a floorplan: pad ring, TopMetal grid, macros by unit and cell density, without
+# the signal wiring, which would hide the rest at the README's size.
 route-picture: $(FINISH_STAMP)
-	DEF_FILE=$(abspath $(ROUTE_RESULTS)/6_final.def) IMAGE_FILE=$(abspath $(BUILD)/layout_routed.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_routed_picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_map.py --def $(ROUTE_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef) --out $(BUILD)/layout_routed.png
 	cp $(BUILD)/layout_routed.png doc/layout.png
 
 check-scan: $(FINISH_STAMP)

@@ -3,9 +3,9 @@ Lofoten-TDFE
 
 Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver, built as a full chip in IHP SG13G2. It takes blocks of 512 QPSK symbols from four hydrophone channels, equalizes each block over up to four turbo passes, and exchanges LLRs with the FPGA that runs the channel decoder. The core runs at 115 MHz (8.70 ns) with nine 512x32 SRAMs in a QFN-56 pad ring.
 
-![Routed layout: pad ring, nine SRAMs, power grid and routing](doc/layout.png)
+![Routed layout as a floorplan: pad ring, the nine SRAMs by unit, TopMetal power grid and standard-cell density](doc/layout.png)
 
-The routed layout of the release configuration (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
+The routed layout of the release run (08:44, commit f14cba6), drawn by `make route-picture` from its DEF with the signal wiring left out. It shows the pad ring with its bond pads, the nine SRAMs named by unit, the TopMetal1 and TopMetal2 straps and rings, and the standard-cell density in 40 um tiles, taken against the rows that each tile holds. doc/layout_placed.png is the CI flow's placement (`make picture`).
 
 The chip is **not signed off**. The release run of `make signoff` on a clean checkout (08:44, commit f14cba6) built it from synthesis to a GDS with seal ring and fill and gave SIGNOFF OPEN: 27 checks pass, among them slack in every mode at every corner, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs, and every own check passes. Two items stay open in signoff/pending. The mutation score is 80% against 85%, with survivors that no pin shows. The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` stands in. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die.
 
@@ -61,7 +61,7 @@ Documents
 Building and testing
 --------------------
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, the synthesis, layout, simulation and equivalence tools named in tools/README.rst, and the `signoff` command, which is the project's sign-off.
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, and the `signoff` command, which is the project's sign-off.
 
 The test command, which CI runs on every landing:
 
