@@ -3,9 +3,9 @@ Lofoten-TDFE
 
 Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channel tracking for an underwater acoustic modem receiver, built as a full chip in IHP SG13G2. It takes blocks of 512 QPSK symbols from four hydrophone channels, equalizes each block over up to four turbo passes, and exchanges LLRs with the FPGA that runs the channel decoder. The core runs at 115 MHz (8.70 ns) with nine 512x32 SRAMs in a QFN-56 pad ring.
 
-![Routed layout: pad ring, nine SRAMs, power grid and routing](doc/layout.png)
+![Routed layout as a floorplan: pad ring, the nine SRAMs by unit, TopMetal power grid and standard-cell density](doc/layout.png)
 
-The routed layout of the release configuration (`make route-picture`); doc/layout_placed.png is the CI flow's placement (`make picture`).
+The routed layout of the release run (08:44, commit f14cba6), drawn by `make route-picture` from its DEF with the signal wiring left out. It shows the pad ring with its bond pads, the nine SRAMs named by unit, the TopMetal1 and TopMetal2 straps and rings, and the standard-cell density in 40 um tiles, taken against the rows that each tile holds. doc/layout_placed.png is the CI flow's placement (`make picture`).
 
 The chip is **not signed off**. The release run of `make signoff` on a clean checkout (08:44, commit f14cba6) built it from synthesis to a GDS with seal ring and fill and gave SIGNOFF OPEN: 27 checks pass, among them slack in every mode at every corner, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs, and every own check passes. Two items stay open in signoff/pending. The mutation score is 80% against 85%, with survivors that no pin shows. The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` stands in. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die.
 
@@ -47,6 +47,8 @@ Hand-over
 
 The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh.
 
+`make handoff` reads every view back and fails on any warning. The LEF abstract and each corner's Liberty model are read in OpenROAD and linked under a board netlist (scripts/handoff_board.v), and their signal pins must agree with each other and with the board. The routed netlist's instances per cell must equal the cell references of the GDS's top cell, read with KLayout's Python module. Fill, decap, antenna and pad-ring filler cells, corners and bond pads are not in the netlist, so their GDS counts are held against the routed DEF instead, and the seal ring and metal fill are shapes of the top cell. Each mode's constraints, with its exceptions, are read on the routed netlist with the kit's slow Liberty, and any object that is not found fails. The Liberty models' supply pins and the SPEF are not read back. `make check-handoff-cases` shows each read-back failing on its bad input.
+
 Documents
 ---------
 
@@ -61,7 +63,7 @@ Documents
 Building and testing
 --------------------
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, the synthesis, layout, simulation and equivalence tools named in tools/README.rst, and the `signoff` command, which is the project's sign-off.
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, and the `signoff` command, which is the project's sign-off.
 
 The test command, which CI runs on every landing:
 
@@ -84,7 +86,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make early` | `signoff run --early` on the placed DEF |
 | `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
 | `make route-report` | slack in every mode on the routed layout, and the clock report |
-| `make handoff` | the hand-off views |
+| `make handoff` | the hand-off views, each read back |
 | `make bond-map` | doc/bond_map.rst from the routed layout, checked against the interface document's pin table |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
