@@ -88,9 +88,12 @@ $(REPAIR_STAMP): | $(PLACE_STAMP)
 PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB_DIR := $(SRAM_DIR)/lib
 SRAM_NAMES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-SLOW_LIBS := $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+# The pads' Liberty is the kit's own, as in the sign-off. The flow platform's copy has the same
+# tables but lacks the analog pad and the pads' dont_use.
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+SLOW_LIBS := $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
-FAST_LIBS := $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+FAST_LIBS := $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 
 timing: $(REPAIR_STAMP)
@@ -336,14 +339,28 @@ check-scan-case: $(SCAN_STAMP)
 	sed '0,/( [^ ]* SCD )/s/( [^ ]* SCD )//' $(ROUTE_RESULTS)/3_3_place_gp.def > $(FLOW_WORK)/cases/scan_bad.def
 	! python3 scripts/check_scan_chains.py --def $(FLOW_WORK)/cases/scan_bad.def --chains $(SCAN_DIR)/chains.txt
 
-# Each mode on the routed layout, with the parasitics that the finishing step extracted.
+# Each mode on the routed layout at the slow and the fast corner, one corner a session, with
+# parasitics extracted for each corner as in the sign-off.
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+ROUTE_SPEF_DIR := $(ROUTE_RESULTS)/corners
+
 route-report: $(FINISH_STAMP)
+	mkdir -p $(ROUTE_SPEF_DIR)
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) SPEF_DIR=$(ROUTE_SPEF_DIR) \
+	  $(PNR_EXE) -exit flow/route_extract.tcl > $(ROUTE_LOGS)/6_extract_corners.log 2>&1 \
+	  || (tail -20 $(ROUTE_LOGS)/6_extract_corners.log; false)
 	for mode in func shift capture; do \
 	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
-	  $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
-	    MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
-	    $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$$mode.rpt 2>&1 || exit 1; \
-	  echo $$mode; grep -A1 -E "^(worst slack|tns)" $(ROUTE_REPORTS)/6_timing_$$mode.rpt | grep -v "^--"; \
+	  for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    CORNER=$$corner CORNER_LIBS="$$libs" DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_$$corner.spef \
+	      MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
+	      $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$${mode}_$$corner.rpt 2>&1 || exit 1; \
+	    report=$(ROUTE_REPORTS)/6_timing_$${mode}_$$corner.rpt; \
+	    setup=$$(sed -n 's/^worst slack max //p' $$report); hold=$$(sed -n 's/^worst slack min //p' $$report); \
+	    [ -n "$$setup" ] && [ -n "$$hold" ] || { echo "no worst slack in $$report"; exit 1; }; \
+	    printf '%-8s %-5s setup %8s hold %8s\n' $$mode $$corner $$setup $$hold; \
+	  done; \
 	done
 	$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
 	  $(PNR_EXE) -exit flow/clock_report.tcl > $(ROUTE_REPORTS)/6_clock.rpt 2>&1
@@ -414,13 +431,18 @@ HOLD_AREA_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 check-hold-area: $(FINISH_STAMP)
 	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
 
-# The own checks must fail on their bad cases; the fill must stop on a die that leaves it nothing.
+# The own checks must fail on their bad cases, the fill must stop on a die that leaves it nothing,
+# and the corner extraction on a net without wires.
 .PHONY: check-own-cases
 check-own-cases: $(FINISH_STAMP)
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
 	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad.def
+	mkdir -p $(FLOW_WORK)/cases/extract
+	! DB_FILE=$(ROUTE_RESULTS)/5_1_grt.odb RCX_RULES=$(RCX_RULES) SPEF_DIR=$(FLOW_WORK)/cases/extract \
+	  $(PNR_EXE) -exit flow/route_extract.tcl > $(FLOW_WORK)/cases/extract.log 2>&1
+	grep FLW-0950 $(FLOW_WORK)/cases/extract.log
 	mkdir -p $(FLOW_WORK)/cases/fill
 	! PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK_ROOT=$(PDK_ROOT) \
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \

@@ -81,7 +81,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make equiv` | placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
-| `make route-report` | slack in every mode on the routed layout, and the clock report |
+| `make route-report` | slack in every mode at the slow and the fast corner on the routed layout, with parasitics extracted for each corner, and the clock report |
 | `make handoff` | the hand-off views |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
