@@ -127,3 +127,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24
      - 1,325,230 placed, hold buffers 2.51%
      - whole-signoff-3.rst
+   * - 12:35 make route-report, per-corner extraction, release layout
+     - 007ba4d (frozen)
+     - routed, extracted (flow report)
+     - 59,768
+     - +0.536 func, +1.975 shift and capture (sign-off +0.547, +1.903)
+     - 0
+     - +0.067
+     - 
+     - 
+     - 
+     - flow-timing.rst
