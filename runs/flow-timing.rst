@@ -80,9 +80,9 @@ Hold agreed better, since both clock paths of a register pair pass the same pad.
 Differences found
 -----------------
 
-- Pad nets. A pad's pad pin reaches its bond pad and the port by abutment, without a wire. The extraction of the finishing step counted the pads' pin shapes as metal on each of the 40 pad nets, 1.62 pF on the core_clk and the spi_miso nets. The sign-off's extraction annotates no net that has no wire, so these nets carry the Liberty pin capacitance of the pad and bond pad alone. The pad's Liberty already holds its own metal, so the flow counted it twice.
+- Pad nets. A pad's pad pin reaches its bond pad and the port by abutment, without a wire. The extraction of the finishing step counted the pads' pin shapes as metal on each of the 40 pad nets, 1.62 pF on the core_clk and the spi_miso nets. The sign-off's extraction annotates no net that has no wire, so these nets carry the Liberty pin capacitance of the pad and bond pad alone. The pad's Liberty pin capacitance stands for its own metal, so the flow counted that metal twice.
 - Corners. The flow read one SPEF into both corners. The sign-off scales the nominal extraction's capacitance by 1.12 at the slow corner and by 0.88 at the fast one, and runs each corner in a session of its own.
-- Resistance. With the extraction rules' own resistance the router's vias were missing from the flow's SPEF. The wire from load_slew15380 to the spi_miso pad read 622 ohms, against 1,094 in the sign-off and 996 with the technology LEF's resistance.
+- Resistance. With the extraction rules' own resistance the flow's wires came out lighter than the sign-off's. The wire from load_slew15380 to the spi_miso pad read 622 ohms, against 1,094 in the sign-off and 996 with the technology LEF's resistance.
 - Pad Liberty. The flow read the flow platform's copy of the I/O library, the sign-off the kit's own. Their timing tables are the same (the kit's adds an analog pad, one table template and dont_use on the pads), so this changed no figure.
 - Constraints. None. The constraints as each tool holds them (write_sdc in the flow, effective.sdc in the sign-off) agree line for line in every mode, but for capacitance units (pF against fF). Every clock period and uncertainty, port budget, driver, load, derate, case analysis and exception in the sign-off configuration, capture's [[timing.clock]] and [[timing.port]] entries included, is already in constraints/, so constraints/ was not changed.
 
@@ -153,3 +153,4 @@ Not checked
 - The repair steps. flow/mode_repair.tcl still repairs with both corners in one session, placement estimates and the extra hold uncertainty of the repair scripts. At the clock tree it read +1.43 ns of shift setup, 0.47 ns under the sign-off, before and after the scan-out repair, so that repair had no work on these paths.
 - ``make chip-gds``: no stage input changed, and make had nothing to do. The switch to the kit's pad Liberty reaches the tree step's mode repairs only when that step runs again, and their tables are the same.
 - The clock report and the hand-off Liberty views still read the finishing step's SPEF, with the pad nets' extra capacitance.
+- The last 0.07 ns. The flow keeps the router's own extraction. Extracting with the sign-off's extractor from the DEF was not tried.
