@@ -448,6 +448,10 @@ bond-map: $(FINISH_STAMP)
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and
 # a Liberty model at the slow and the fast corner, in build/handoff.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(FLOW_WORK)/handoff
+HANDOFF_THREADS ?= 2
+# The models are written from the functional mode as the sign-off reads it.
+HANDOFF_FUNC_SDC := constraints/func.sdc constraints/scan_inputs.sdc
 .PHONY: handoff
 
 handoff: $(GDS_STAMP)
@@ -460,12 +464,15 @@ handoff: $(GDS_STAMP)
 	  constraints/functional_inputs.sdc $(HANDOFF_DIR)/
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=lef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe.lef \
 	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; false)
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc \
-	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
-	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || (tail -20 $(HANDOFF_DIR)/slow.log; false)
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILE=constraints/func.sdc \
-	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
-	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || (tail -20 $(HANDOFF_DIR)/fast.log; false)
+	rm -rf $(HANDOFF_WORK)
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
+	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
+	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/slow.log; false)
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
+	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
+	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/fast.log; false)
 	for corner in slow fast; do \
 	  $(call handoff_abstract,$(HANDOFF_DIR)/lofoten_tdfe.lef,$(HANDOFF_DIR)/lofoten_tdfe_$$corner.lib,$(HANDOFF_DIR)/check_$$corner.log) \
 	    || exit 1; \
@@ -485,14 +492,14 @@ HANDOFF_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(LEF_FILES) $(KIT_LEF)/bondpad_70x70
 
 # $(call handoff_abstract,LEF,LIBERTY,LOG)
 handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board.v \
-  openroad -exit scripts/check_handoff_abstract.tcl > $(3) 2>&1 && grep "^HANDOFF PASS" $(3) \
+  openroad -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_abstract.tcl > $(3) 2>&1 && grep "^HANDOFF PASS" $(3) \
   || (grep -v "^\[INFO" $(3) | tail -20; false))
 # $(call handoff_gds,NETLIST,LOG)
 handoff_gds = ($(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/lofoten_tdfe.gds --netlist $(1) \
   --def $(ROUTE_RESULTS)/6_final.def > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
 # $(call handoff_sdc,MODE_SDC,EXCEPTIONS,LOG)
 handoff_sdc = (LEFS="$(HANDOFF_LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_FILE=$(HANDOFF_DIR)/lofoten_tdfe.v \
-  MODE_SDC=$(1) MODE_EXCEPTIONS=$(2) openroad -exit scripts/check_handoff_sdc.tcl > $(3) 2>&1 \
+  MODE_SDC=$(1) MODE_EXCEPTIONS=$(2) openroad -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $(3) 2>&1 \
   && grep "^HANDOFF PASS" $(3) || (grep -v "^\[INFO" $(3) | tail -20; false))
 
 # Each read-back must fail on its bad input: a LEF without a pin, a Liberty model with a pin

@@ -79,10 +79,16 @@ foreach {from from_name in in_name} [list $lef_pins LEF $lib_pins Liberty $lib_p
 }
 
 # TIMING ARCS
-# Every board input is timed against core_clk, so a model without setup arcs reports no path.
+# Every board port is timed against each of the three clocks, so a model without setup or
+# clock-to-output arcs reports no path.
 create_clock -name core_clk -period 8.70 [get_ports core_clk]
-set_input_delay 0.0 -clock core_clk [delete_from_list [all_inputs] [get_ports core_clk]]
-set_output_delay 0.0 -clock core_clk [all_outputs]
+create_clock -name io_clk -period 40.0 [get_ports io_clk]
+create_clock -name spi_clk -period 100.0 [get_ports spi_sclk]
+set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk io_clk spi_sclk}]]
+foreach clock {core_clk io_clk spi_clk} {
+  set_input_delay 0.0 -clock $clock -add_delay $data_inputs
+  set_output_delay 0.0 -clock $clock -add_delay [all_outputs]
+}
 set endpoints 0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   incr endpoints
@@ -91,7 +97,7 @@ if {$endpoints == 0} {
   lappend failures "no timed path through the Liberty model"
 }
 
-set summary "[llength $lef_pins] signal pins, supplies [lsort $lef_supplies], $endpoints paths timed on core_clk"
+set summary "[llength $lef_pins] signal pins, supplies [lsort $lef_supplies], $endpoints paths timed"
 if {[llength $failures] > 0} {
   puts [join $failures \n]
   puts "HANDOFF FAIL abstract: $::env(LEF_FILE) with $::env(LIB_FILE): [llength $failures] faults, $summary"
