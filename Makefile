@@ -477,6 +477,10 @@ handoff: $(GDS_STAMP)
 	  $(call handoff_abstract,$(HANDOFF_DIR)/lofoten_tdfe.lef,$(HANDOFF_DIR)/lofoten_tdfe_$$corner.lib,$(HANDOFF_DIR)/check_$$corner.log) \
 	    || exit 1; \
 	done
+	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(SLOW_IO_LIB),$(HANDOFF_DIR)/check_slow_liberty.log,$(HANDOFF_OPEN_SUPPLIES))
+	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_IO_LIB),$(HANDOFF_DIR)/check_fast_liberty.log,$(HANDOFF_OPEN_SUPPLIES))
+	$(call handoff_arcs,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(SLOW_LIBS),$(HANDOFF_DIR)/check_slow_arcs.log)
+	$(call handoff_arcs,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_LIBS),$(HANDOFF_DIR)/check_fast_arcs.log)
 	$(call handoff_gds,$(HANDOFF_DIR)/lofoten_tdfe.v,$(HANDOFF_DIR)/check_gds.log)
 	for mode in func shift capture; do \
 	  exceptions=scan_inputs; [ $$mode = shift ] && exceptions=functional_inputs; \
@@ -490,6 +494,13 @@ handoff: $(GDS_STAMP)
 # GDS's top cell in KLayout, and each mode's constraints on the routed netlist in OpenROAD.
 HANDOFF_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef
 
+SLOW_IO_LIB := $(filter %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+FAST_IO_LIB := $(filter %/sg13g2_io_fast_1p32V_3p6V_m40C.lib,$(FAST_LIBS))
+# The model writer gives every supply the core voltage of its corner, IOVDD too, and takes no
+# command that changes it. The check reports IOVDD at exactly that value as open and fails on any
+# other difference from the corner's I/O library.
+HANDOFF_OPEN_SUPPLIES := IOVDD
+
 # $(call handoff_abstract,LEF,LIBERTY,LOG)
 handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board.v \
   openroad -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_abstract.tcl > $(3) 2>&1 && grep "^HANDOFF PASS" $(3) \
@@ -497,13 +508,23 @@ handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board
 # $(call handoff_gds,NETLIST,LOG)
 handoff_gds = ($(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/lofoten_tdfe.gds --netlist $(1) \
   --def $(ROUTE_RESULTS)/6_final.def > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
+# $(call handoff_liberty,LIBERTY,IO_LIB,LOG,OPEN_SUPPLIES)
+handoff_liberty = (python3 scripts/check_handoff_liberty.py --model $(1) --io-lib $(2) --sdc $(HANDOFF_DIR)/func.sdc \
+  $(addprefix --open-supply ,$(4)) > $(3) 2>&1 && cat $(3) || (tail -20 $(3); false))
+# $(call handoff_arcs,LIBERTY,LIBS,LOG)
+handoff_arcs = (LEFS="$(HANDOFF_LEFS)" LIBS="$(2)" NETLIST_FILE=$(HANDOFF_DIR)/lofoten_tdfe.v \
+  MODE_SDCS="$(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FUNC_SDC)))" LIB_FILE=$(1) \
+  openroad -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_arcs.tcl > $(3) 2>&1 \
+  && grep "^HANDOFF PASS" $(3) || (grep -v "^\[INFO" $(3) | tail -20; false))
 # $(call handoff_sdc,MODE_SDC,EXCEPTIONS,LOG)
 handoff_sdc = (LEFS="$(HANDOFF_LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_FILE=$(HANDOFF_DIR)/lofoten_tdfe.v \
   MODE_SDC=$(1) MODE_EXCEPTIONS=$(2) openroad -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $(3) 2>&1 \
   && grep "^HANDOFF PASS" $(3) || (grep -v "^\[INFO" $(3) | tail -20; false))
 
 # Each read-back must fail on its bad input: a LEF without a pin, a Liberty model with a pin
-# renamed, a netlist with one cell taken out and an exception on a pin that the memory lacks.
+# renamed, a netlist with one cell taken out, an exception on a pin that the memory lacks, models
+# with a wrong core supply, with IOVDD not let through as open, with the pad's own load limit on
+# irq and with a scan-in pad timed against core_clk.
 .PHONY: check-handoff-cases
 HANDOFF_CASES := $(FLOW_WORK)/cases/handoff
 
@@ -521,3 +542,14 @@ check-handoff-cases: handoff
 	grep "^sg13g2_tiehi: .* in the netlist" $(HANDOFF_CASES)/gds.log
 	! $(call handoff_sdc,$(HANDOFF_DIR)/func.sdc,tests/cases/handoff_missing_pin.sdc,$(HANDOFF_CASES)/sdc.log)
 	grep "STA-0363.*u_energy.u_sram/B_ADDR" $(HANDOFF_CASES)/sdc.log
+	sed -f tests/cases/handoff_lib_supply_wrong.sed $(HANDOFF_DIR)/lofoten_tdfe_slow.lib > $(HANDOFF_CASES)/supply_wrong.lib
+	! $(call handoff_liberty,$(HANDOFF_CASES)/supply_wrong.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/supply.log,$(HANDOFF_OPEN_SUPPLIES))
+	grep "^supply VDD 1.20 V in the model, 1.08 V at the corner" $(HANDOFF_CASES)/supply.log
+	! $(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_IO_LIB),$(HANDOFF_CASES)/iovdd.log,)
+	grep "^supply IOVDD 1.32 V in the model, 3.60 V at the corner" $(HANDOFF_CASES)/iovdd.log
+	sed -f tests/cases/handoff_lib_pad_limit.sed $(HANDOFF_DIR)/lofoten_tdfe_slow.lib > $(HANDOFF_CASES)/pad_limit.lib
+	! $(call handoff_liberty,$(HANDOFF_CASES)/pad_limit.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/limit.log,$(HANDOFF_OPEN_SUPPLIES))
+	grep "^pin irq max_capacitance 2.09528 pF, below the board load of 10 pF" $(HANDOFF_CASES)/limit.log
+	sed -f tests/cases/handoff_lib_scan_arc.sed $(HANDOFF_DIR)/lofoten_tdfe_fast.lib > $(HANDOFF_CASES)/scan_arc.lib
+	! $(call handoff_arcs,$(HANDOFF_CASES)/scan_arc.lib,$(FAST_LIBS),$(HANDOFF_CASES)/arcs.log)
+	grep "^arc llr_in_data\[0\] setup on core_clk: the sign-off excludes or bounds it, the model times it" $(HANDOFF_CASES)/arcs.log

@@ -1,0 +1,1 @@
+s/voltage_map("VDD", [0-9.]*);/voltage_map("VDD", 1.20);/
