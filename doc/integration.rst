@@ -145,7 +145,7 @@ Every budget counts from the rising edge of the clock at the chip's own pin. The
    * - test_mode, scan_en
      - tie them low
 
-The chip's own needs at the pins are far smaller than these budgets. The Liberty models of the hand-off give them for each port against its clock, and the bounds below are taken over both corners and over every load and input slew in their tables (``make handoff`` at 12:02 on the release run's routed layout):
+The chip's own needs at the pins are far smaller than these budgets. The Liberty models of the hand-off give them for each port against its clock, and the bounds below are taken over both corners and over every load and input slew in their tables (``make handoff`` at 12:33 at commit 021dcd5, on the release run's routed layout):
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The chip's own needs at the pins are far smaller than these budgets. The Liberty
      - clock-to-output
    * - io_clk inputs
      - 6.3 ns or less
-     - 1.2 ns or less
+     - 0.6 ns or less
      -
    * - io_clk outputs
      -
@@ -238,7 +238,7 @@ The register order of each chain is written by the routing flow to build/flow/sc
 Hand-off views
 --------------
 
-``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. It was run at 12:02 on the release run's routed layout and finished without error.
+``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. It was last run at 12:33 at commit 021dcd5 on the release run's routed layout and finished without error.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Hand-off views
    * - lofoten_tdfe_slow.lib
      - timing model of the functional mode: setup and hold at the inputs, clock-to-output at the outputs, clock pins with their limits
      - slow corner (cells and SRAMs at 1.08 V and 125 C, pads at 3.0 V), the routed parasitics
-     - ``write_timing_model`` with propagated clocks after reading constraints/func.sdc and the SPEF below, with only that corner's libraries loaded
+     - ``write_timing_model`` with propagated clocks after reading the functional mode's constraints (func.sdc and scan_inputs.sdc) and the SPEF below, with only that corner's libraries loaded (flow/handoff.tcl)
    * - lofoten_tdfe_fast.lib
      - as the slow model
      - fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C, pads at 3.6 V), the same parasitics
@@ -276,11 +276,20 @@ Hand-off views
      - the specification's periods and uncertainties, 5% OCV
      - copied from constraints/. func and capture take scan_inputs.sdc beside them, shift takes functional_inputs.sdc
 
-The Liberty models carry the flow's one extraction at both corners, while the sign-off extracts each corner afresh, so the models are close to the signed-off timing without being the same. Three further limits of the models:
+The Liberty models carry the flow's one extraction at both corners, while the sign-off extracts each corner afresh, so the models are close to the signed-off timing without being the same.
 
-- A model leaves out the path exceptions that end at pins with ``-to`` (the synchronizer bounds and the bound on rst_n), so it can be tighter than the sign-off.
-- The output pins keep the pad Liberty's own limits (2.1 pF and 1.2 ns in the slow model, 6.5 pF and 1.2 ns in the fast one), not the 12 pF and 5 ns of the constraints. A tool that reads them will flag the 10 pF board load.
-- Both models map IOVDD to the core voltage (1.08 V in the slow model, 1.32 V in the fast one), not the pads' 3.0 V and 3.6 V. The pad delays in the tables are the pads' own, but a tool that reads supply voltages from the model gets IOVDD wrong.
+The model writer leaves out every exception given with ``-to`` or ``-through``. The two that reach ports are therefore given again in a form it keeps. rst_n is taken out as a false path from the port, because it reaches only the first stages of the two reset synchronizers, whose bound holds inside the chip. The scan flops' SCD checks are cut, because no register selects its scan input in functional operation. The models thus have no arc at rst_n and none from llr_in_data against core_clk. With the SCD path gone, llr_in_data[3] no longer needs 1.2 ns of hold against io_clk, and no io_clk input needs more than 0.6 ns. The remaining exceptions give no port an arc, as the read-back below shows.
+
+The output pads drive the board's 10 pF, which lies inside their delay tables but above their own Liberty limits (2.1 pF at the slow corner, 6.5 pF at the fast one). The sign-off holds the pad pins to the constraints' limits instead, so the model session reads a copy of the kit's I/O Liberty, written to build/flow/handoff at run time, in which the output pad's pin carries 12 pF and 5 ns. Every output of both models has a max_capacitance of 12 pF.
+
+Two faults stay in the models, because no command of the model writer changes them:
+
+- Both models map IOVDD to the core voltage (1.08 V in the slow model, 1.32 V in the fast one), not to the 3.0 V and 3.6 V of the kit's I/O Liberty at those corners. The writer gives every supply the voltage of the first library's operating conditions. Neither ``set_voltage``, ``set_operating_conditions``, ``set_pvt``, a power domain nor the order of the libraries moved it. The pad delays in the tables are the pads' own at 3.0 V and 3.6 V, but a tool that reads supply voltages from the model gets IOVDD wrong, and the integrator must give it 3.0 V and 3.6 V.
+- The outputs carry a max_transition of 2.51 ns, a figure of the writer's own that neither the pad's limit nor the constraints' 5 ns moves. At 10 pF the slow model's outputs reach 2.96 ns, so a tool that checks slew at the outputs flags them at the slow corner. The fast model's outputs reach 1.36 ns.
+
+The written Liberty is not edited after the writer.
+
+The read-back of ``make handoff`` holds every supply of each model against the voltage map of the corner's I/O Liberty and fails on any difference, except IOVDD at exactly the core voltage, which it reports as open. It fails on any output whose max_capacitance is below the board load of the functional constraints. It reads the routed netlist under func.sdc and scan_inputs.sdc, and fails on a setup or hold arc that these exclude or bound, and on a port and clock that they time without an arc in the model. It compares which arcs exist, not their values, so an arc that the sign-off times on one path and bounds on another takes the worse of both in the model.
 
 What stays open
 ---------------
@@ -298,4 +307,4 @@ The release run also left these unchecked:
 - the 684 Pad.fR markers where a bond pad meets its I/O cell, which the sign-off counts as inside black boxes
 - the sign-off's clock skew figure of 0.77 ns against the project's own 0.20 ns, by definitions not yet reconciled
 
-For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The hand-off models' supply map and output limits are listed under Hand-off views.
+For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The hand-off models' IOVDD voltage and output slew limit are listed under Hand-off views.

@@ -45,9 +45,9 @@ Hand-over
 | clock report, insertion and skew per macro group | `make check-clocks`, in the routing flow's reports (6_clock.rpt) |
 | SPI register map | the interface document, section Registers |
 
-The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh.
+The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh. They are written from the functional mode's constraints, with the rst_n and scan-input exceptions restated in a form that the model writer keeps, and with the output pads at the constraints' 12 pF, so every output takes the board's 10 pF. Two faults stay in the models because no command of the model writer changes them: IOVDD is mapped to the core voltage (1.08 V slow, 1.32 V fast) instead of the I/O supply (3.0 V slow, 3.6 V fast), and the outputs' max_transition of 2.51 ns lies below the 2.96 ns that the slow model's outputs reach at 10 pF (`make handoff` at 12:33 at commit 021dcd5). The integration notes, section Hand-off views, give the details.
 
-`make handoff` reads every view back and fails on any warning. The LEF abstract and each corner's Liberty model are read in OpenROAD and linked under a board netlist (scripts/handoff_board.v), and their signal pins must agree with each other and with the board. The routed netlist's instances per cell must equal the cell references of the GDS's top cell, read with KLayout's Python module. Fill, decap, antenna and pad-ring filler cells, corners and bond pads are not in the netlist, so their GDS counts are held against the routed DEF instead, and the seal ring and metal fill are shapes of the top cell. Each mode's constraints, with its exceptions, are read on the routed netlist with the kit's slow Liberty, and any object that is not found fails. The Liberty models' supply pins and the SPEF are not read back. `make check-handoff-cases` shows each read-back failing on its bad input.
+`make handoff` reads every view back and fails on any warning. The LEF abstract and each corner's Liberty model are read in OpenROAD and linked under a board netlist (scripts/handoff_board.v), and their signal pins must agree with each other and with the board. The routed netlist's instances per cell must equal the cell references of the GDS's top cell, read with KLayout's Python module. Fill, decap, antenna and pad-ring filler cells, corners and bond pads are not in the netlist, so their GDS counts are held against the routed DEF instead, and the seal ring and metal fill are shapes of the top cell. Each mode's constraints, with its exceptions, are read on the routed netlist with the kit's slow Liberty, and any object that is not found fails. Each Liberty model's supply voltages are held against its corner's I/O Liberty, with IOVDD at the core voltage reported as open, and its output max_capacitance against the 10 pF board load. Its setup and hold arcs are held against the routed netlist under the functional mode's constraints, and an arc that these exclude or bound, or a timed input without an arc, fails. The SPEF is not read back. `make check-handoff-cases` shows each read-back failing on its bad input.
 
 Documents
 ---------
