@@ -313,7 +313,9 @@ The design has full scan with eight chains. In `shift` and in capture, test_mode
 
 The capture cycle (test_mode 1, scan_en 0) is timed as a mode of its own. In it all trees run from the core_clk pad, so a path that is an asynchronous crossing in `func` becomes a timed path between trees of different insertion delay, and it must meet hold. In `shift` the functional inputs of the scan flops are not selected, so only this mode shows those paths.
 
-Behind their muxes the io_clk and spi_clk trees are shorter than the core tree, which reaches the whole die. Delay cells on each mux's test input bring both trees to within 0.2 ns of the core tree's mean insertion in the test modes, so that the port registers of shift and capture stay inside the sign-off's port skew and the paths between trees need few hold buffers. In `func` the test inputs are not selected and the delay cells carry no clock.
+Behind their muxes the io_clk and spi_clk trees are shorter than the core tree, which reaches the whole die. Buffers on each mux's test input bring both trees to within 0.2 ns of the core tree's mean insertion in the test modes, so that the port registers of shift and capture stay inside the sign-off's port skew and the paths between trees need few hold buffers. In `func` the test inputs are not selected and these buffers carry no clock.
+
+A lockup latch opens on the falling clock edge, and the clock pads pass a falling edge about 0.65 ns later than a rising one at the slow corner. Each latch is therefore clocked from higher up its branch than the register that launches into it, from the net whose falling edge reaches it nearest that register's rising edge, so that the latches no longer set the skew of a mode. Delay cells are kept off the test clock path because they, too, slow the falling edge.
 
 RTL freeze
 ----------

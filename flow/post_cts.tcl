@@ -33,9 +33,11 @@ estimate_parasitics -placement
 # TEST CLOCK DELAY
 # In the test modes the io_clk and spi_clk trees hang from the core_clk pad behind their muxes and
 # came in 1.3 ns before the core tree's registers. That broke the port skew of the test modes and
-# put hundreds of hold buffers on the paths between the trees, so delay cells go before each
-# mux's test input until its tree lines up with the core tree's mean insertion. In func the
-# test inputs are not selected, and the delay cells are kept from repair.
+# put hundreds of hold buffers on the paths between the trees, so buffers go before each mux's
+# test input until its tree lines up with the core tree's mean insertion. In func the test inputs
+# are not selected, and the buffers are kept from repair. Delay cells would take fewer cells, but
+# each passes a falling edge about 0.03 ns later than a rising one, and the lockup latches on
+# these trees open on the falling edge.
 proc ::mean_arrival {pins} {
   set total 0.0
   set count 0
@@ -65,18 +67,130 @@ proc ::own_clock_pins {clock} {
 set core_mean [mean_arrival [own_clock_pins core_clk]]
 foreach {mux_name clock} {u_io_clk_mux.u_cell io_clk u_spi_clk_mux.u_cell spi_clk} {
   set tree [expr {[mean_arrival [own_clock_pins $clock]] - [get_property [get_pins $mux_name/A0] arrival_max_rise]}]
-  for {set cells 0} {$cells < 12} {incr cells} {
+  for {set cells 0} {$cells < 24} {incr cells} {
     set test_arrival [expr {[get_property [get_pins $mux_name/A1] arrival_max_rise] + $tree}]
     if {$core_mean - $test_arrival < 0.2} {
       break
     }
-    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $mux_name/A1] \
+    set delay [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $mux_name/A1] \
       -buffer_name test_clock_delay -net_name test_clock_delay]
     set_dont_touch $delay
     estimate_parasitics -placement
   }
-  utl::info FLW 943 [format "%s: %d delay cells, test tree at %.3f ns against a core mean of %.3f ns" \
+  utl::info FLW 943 [format "%s: %d buffers, test tree at %.3f ns against a core mean of %.3f ns" \
     $mux_name $cells $test_arrival $core_mean]
+}
+
+# SCAN LOCKUP LATCHES
+# A lockup latch opens on the falling clock edge, and the clock pads pass a falling edge about
+# 0.65 ns later than a rising one at the slow corner (0.86 against 0.17 ns in the pad cell). The
+# tree builder gave each latch a leaf buffer of its own, balanced on rising edges, so the latches
+# opened 0.55 to 0.77 ns after their neighbours' rising edge, and that set the skew of every mode.
+# Each latch's GATE_N is moved up its branch to the net whose falling edge reaches it closest to
+# the rising edge at the register that launches into it, and the leaf buffer is removed. Only
+# nets driven from within 400 um are taken, so that the wire neither slows the branch nor the
+# latch's edge. An earlier close only widens the latch's hold margin.
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc ::driver_pin {net} {
+  set driver [net_driver $net]
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+proc ::launching_register {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc ::falling_edge {pin} {
+  set clock [lindex [get_property $pin clocks] 0]
+  return [expr {[get_property $pin arrival_max_fall] - [get_property $clock period] / 2.0}]
+}
+
+set latches {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+    lappend latches $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set moved {}
+foreach latch $latches {
+  set latch_name [$latch getName]
+  set gate [$latch findITerm GATE_N]
+  set leaf_net [$gate getNet]
+  set leaf_buffer [[net_driver $leaf_net] getInst]
+  set register [launching_register [[$latch findITerm D] getNet]]
+  if {$register eq "NULL" || [llength [$leaf_net getITerms]] != 2 || [$leaf_buffer findITerm A] eq "NULL"} {
+    utl::warn FLW 944 "$latch_name: not alone behind a leaf buffer or no register before it, left in place"
+    continue
+  }
+  set target [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+  set opening [falling_edge [get_pins $latch_name/GATE_N]]
+  set wire [expr {$opening - [falling_edge [driver_pin $leaf_net]]}]
+  lassign [$latch getLocation] latch_x latch_y
+
+  # Branch nets above the leaf buffer, up to the test clock mux, the clock pad or an inverter.
+  set best_net NULL
+  set best_error [expr {abs($opening - $target)}]
+  set net $leaf_net
+  while {[set driver [net_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+    if {[net_driver $net] eq "NULL"} {
+      break
+    }
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    if {(abs($x - $latch_x) + abs($y - $latch_y)) > 400 * $dbu} {
+      continue
+    }
+    set estimate [expr {[falling_edge [driver_pin $net]] + $wire}]
+    if {abs($estimate - $target) < $best_error} {
+      set best_net $net
+      set best_error [expr {abs($estimate - $target)}]
+    }
+  }
+  if {$best_net eq "NULL"} {
+    continue
+  }
+
+  $gate disconnect
+  $gate connect $best_net
+  odb::dbInst_destroy $leaf_buffer
+  odb::dbNet_destroy $leaf_net
+  lappend moved $latch_name $register [$best_net getName] $target $opening
+}
+estimate_parasitics -placement
+foreach {latch_name register net_name target opening} $moved {
+  utl::info FLW 945 [format "%s on %s: opens at %.3f ns (%.3f on its leaf), %s clocked at %.3f ns" \
+    $latch_name $net_name [falling_edge [get_pins $latch_name/GATE_N]] $opening [$register getName] $target]
 }
 
 # REPAIR AFTER THE TREE
