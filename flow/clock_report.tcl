@@ -28,7 +28,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set parasitics "placement estimates"
 set dropped 0
 if {[info exists ::env(SPEF_FILE)]} {
-  set parasitics [file normalize $::env(SPEF_FILE)]
+  set parasitics $::env(SPEF_FILE)
   set filtered [file join [file dirname $::env(REPORT_FILE)] clock_report_$prefix.spef]
   set input [open $::env(SPEF_FILE)]
   set output [open $filtered w]
