@@ -20,7 +20,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
 | hold, every mode and corner | no violation | +0.065 ns at worst (shift, fast corner) |
 | starting utilization | 52% | 51.9% by the plan's definition (scan netlist over core less macros), fixed at RTL freeze; 56.1% for the globally placed cells |
 | core_clk insertion from the pad | 3.5 ns or less | 1.96 to 2.16 ns from the pad cell's input pin |
-| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns (0.39 ns latest late against earliest early); 0.05 to 0.13 ns within each SRAM's group. The sign-off's own clock_skew_ns figure reads 0.77 ns, by a definition we have not reconciled with the target's |
+| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns (0.39 ns latest late against earliest early); 0.05 to 0.13 ns within each SRAM's group. Over every clock sink, the lockup latches at their falling edge included, the release layout read 0.87 ns in the clock report and 0.77 ns in the sign-off's clock_skew_ns; with the latches clocked from higher up their branches (run r2 of the record "Clock skew: the lockup latches' falling edge", 12:38) these read 0.60 and 0.49 ns in the worst mode, shift and capture at the slow corner |
 | io_clk insertion at the input capture flops | 2.0 ns or less | 1.71 ns at most; 1.70 ns at the east output flops |
 | hold buffers | 8% of cell area or less | 2.51% (2,238 cells, 33,329 um2) |
 | static IR drop | 3% per rail or less | 0.25% (3.0 mV) |
@@ -42,7 +42,7 @@ Hand-over
 |---|---|
 | GDS with seal ring and fill, LEF abstract, Liberty at the slow and fast corner, routed netlist, SPEF, SDC by mode | `make handoff`, in build/handoff |
 | pad list and bond map | the interface document, section Pins |
-| clock report, insertion and skew per macro group | `make check-clocks`, in the routing flow's reports (6_clock.rpt) |
+| clock report, insertion and skew by clock, SRAM group and lockup latch, in every mode at both corners | doc/clock_report.txt, written by `make clock-report-doc` and judged by `make check-clocks` |
 | SPI register map | the interface document, section Registers |
 
 The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh.
