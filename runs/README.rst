@@ -127,3 +127,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24
      - 1,325,230 placed, hold buffers 2.51%
      - whole-signoff-3.rst
+   * - 12:11 to 12:38 routing r1 and r2, lockup latches clocked from higher up their branches
+     - 007ba4d (frozen)
+     - routed, chip GDS, sign-off timing check (r2 passes all 175 items)
+     - 59,768
+     - +0.597 (sign-off, func); +2.117 shift and capture
+     - 0
+     - +0.049
+     - 88 tracks on 77 edges
+     - 0 router violations
+     - 1,326,883 placed, hold buffers 2.63%
+     - clock-skew.rst
