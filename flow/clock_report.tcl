@@ -219,7 +219,7 @@ foreach clock $clocks {
   }
   group_figures $clock.sinks $clock [concat $flop_pins $sram_pins $latch_pins]
 }
-figure latches [expr {$latch_count}] pins
+figure latches $latch_count pins
 
 # LOCKUP LATCHES
 puts $report ""
