@@ -58,7 +58,7 @@ Number formats
 Soft-symbol mapper
 ~~~~~~~~~~~~~~~~~~
 
-Each symbol gets two LLRs, LI then LQ. A positive LLR favours the bit 0, which maps to +1 on its axis. The mean of each part is sign(L) * f(|L|), with |L| of -128 taken as 128, and f a piecewise-linear fit to 64 tanh(a/16):
+Each symbol gets two LLRs, LI then LQ. A positive LLR favours the bit 0, which maps to +1 on its axis. The mean of each part is ``sign(L) * f(abs(L))``, with ``abs(L)`` of -128 taken as 128, and f a piecewise-linear fit to 64 tanh(a/16):
 
 .. list-table::
    :header-rows: 1
