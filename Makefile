@@ -227,11 +227,12 @@ mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RE
   || (tail -20 $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log; false)
 
 # $(call clock_report_run,DB,SPEF,REPORT): the clock report of every mode at both corners, each in
-# a session of its own; with SPEF empty, on placement estimates
+# a session of its own; CORNER in SPEF stands for slow or fast, and with SPEF empty it runs on
+# placement estimates
 clock_report_run = rm -f $(3) $(3).*.log; for mode in func shift capture; do \
   exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
   for corner in slow fast; do \
-    $(MODE_LIBS) DB_FILE=$(1) $(if $(2),SPEF_FILE=$(2)) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+    $(MODE_LIBS) DB_FILE=$(1) $(if $(2),SPEF_FILE=$(subst CORNER,$$corner,$(2))) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
       MODE_EXCEPTIONS=$$exceptions REPORT_FILE=$(3) $(PNR_EXE) -exit flow/clock_report.tcl > $(3).$$mode.$$corner.log 2>&1 \
       || { tail -20 $(3).$$mode.$$corner.log; exit 1; }; \
   done; \
@@ -356,11 +357,18 @@ check-scan-case: $(SCAN_STAMP)
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 ROUTE_SPEF_DIR := $(ROUTE_RESULTS)/corners
 
-route-report: $(FINISH_STAMP)
+ROUTE_SPEF := $(ROUTE_SPEF_DIR)/6_final_CORNER.spef
+EXTRACT_STAMP := $(FLOW_WORK)/stamp.extract.$(call hash_of,flow/route_extract.tcl,$(FINISH_HASH))
+
+$(EXTRACT_STAMP): | $(FINISH_STAMP)
+	rm -rf $(ROUTE_SPEF_DIR) $(FLOW_WORK)/stamp.extract.*
 	mkdir -p $(ROUTE_SPEF_DIR)
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) SPEF_DIR=$(ROUTE_SPEF_DIR) \
 	  $(PNR_EXE) -exit flow/route_extract.tcl > $(ROUTE_LOGS)/6_extract_corners.log 2>&1 \
 	  || (tail -20 $(ROUTE_LOGS)/6_extract_corners.log; false)
+	touch $@
+
+route-report: $(EXTRACT_STAMP)
 	for mode in func shift capture; do \
 	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
 	  for corner in slow fast; do \
@@ -374,7 +382,7 @@ route-report: $(FINISH_STAMP)
 	    printf '%-8s %-5s setup %8s hold %8s\n' $$mode $$corner $$setup $$hold; \
 	  done; \
 	done
-	$(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_RESULTS)/6_final.spef,$(ROUTE_REPORTS)/6_clock.rpt)
+	$(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_SPEF),$(ROUTE_REPORTS)/6_clock.rpt)
 	-python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt
 
 # The kit's density rules on the filled GDS.
@@ -432,18 +440,18 @@ check-four-state:
 
 # Clock tree targets on the routed layout in every mode at both corners, insertion counted from
 # the clock pads' input pins.
-check-clocks: $(FINISH_STAMP)
-	@$(call own_check,clock_tree,{ $(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_RESULTS)/6_final.spef,$(ROUTE_REPORTS)/6_clock.rpt); } \
+check-clocks: $(EXTRACT_STAMP)
+	@$(call own_check,clock_tree,{ $(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_SPEF),$(ROUTE_REPORTS)/6_clock.rpt); } \
 	  && python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt)
 
 # The hand-off clock report, doc/clock_report.txt, from a routed database and its SPEF (by default
 # this build's); its first line names the database, its date and the checkout's commit.
 .PHONY: clock-report-doc
 CLOCK_DB ?= $(BUILD)/flow/results/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)/6_final.odb
-CLOCK_SPEF ?= $(patsubst %.odb,%.spef,$(CLOCK_DB))
+CLOCK_SPEF ?= $(ROUTE_SPEF)
 CLOCK_WORK := $(BUILD)/clock_report
 
-clock-report-doc:
+clock-report-doc: | $(EXTRACT_STAMP)
 	mkdir -p $(CLOCK_WORK)
 	$(call clock_report_run,$(CLOCK_DB),$(CLOCK_SPEF),$(CLOCK_WORK)/report.txt)
 	-python3 scripts/check_clock_report.py $(CLOCK_WORK)/report.txt > $(CLOCK_WORK)/check.txt
@@ -502,23 +510,24 @@ HANDOFF_THREADS ?= 2
 HANDOFF_FUNC_SDC := constraints/func.sdc constraints/scan_inputs.sdc
 .PHONY: handoff
 
-handoff: $(GDS_STAMP)
+handoff: $(GDS_STAMP) $(EXTRACT_STAMP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(CHIP_GDS) $(HANDOFF_DIR)/lofoten_tdfe.gds
 	cp $(ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/lofoten_tdfe.v
-	cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/lofoten_tdfe.spef
+	cp $(ROUTE_SPEF_DIR)/6_final_slow.spef $(HANDOFF_DIR)/lofoten_tdfe_slow.spef
+	cp $(ROUTE_SPEF_DIR)/6_final_fast.spef $(HANDOFF_DIR)/lofoten_tdfe_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/scan_inputs.sdc \
 	  constraints/functional_inputs.sdc $(HANDOFF_DIR)/
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=lef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe.lef \
 	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; false)
 	rm -rf $(HANDOFF_WORK)
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
+	  SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_slow.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/slow.log; false)
 	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
+	  SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_fast.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/fast.log; false)
 	for corner in slow fast; do \

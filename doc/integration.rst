@@ -257,20 +257,20 @@ Hand-off views
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed database (flow/handoff.tcl)
    * - lofoten_tdfe_slow.lib
      - timing model of the functional mode: setup and hold at the inputs, clock-to-output at the outputs, clock pins with their limits
-     - slow corner (cells and SRAMs at 1.08 V and 125 C, pads at 3.0 V), the routed parasitics
-     - ``write_timing_model`` with propagated clocks after reading the functional mode's constraints (func.sdc and scan_inputs.sdc) and the SPEF below, with only that corner's libraries loaded (flow/handoff.tcl)
+     - slow corner (cells and SRAMs at 1.08 V and 125 C, pads at 3.0 V), the slow corner's parasitics
+     - ``write_timing_model`` with propagated clocks after reading the functional mode's constraints (func.sdc and scan_inputs.sdc) and the slow SPEF below, with only that corner's libraries loaded (flow/handoff.tcl)
    * - lofoten_tdfe_fast.lib
      - as the slow model
-     - fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C, pads at 3.6 V), the same parasitics
+     - fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C, pads at 3.6 V), the fast corner's parasitics
      - as the slow model, in a session of its own
    * - lofoten_tdfe.v
      - routed netlist with scan flops, lockup latches, clock trees and hold buffers
      - none
      - the routing flow's finishing step
-   * - lofoten_tdfe.spef
-     - parasitics of every routed net
-     - one extraction with the platform's single set of extraction rules, no RC corner
-     - the routing flow's finishing step
+   * - lofoten_tdfe_slow.spef, lofoten_tdfe_fast.spef
+     - parasitics of every routed net; the 40 bond-pad nets, which have no wire, are left to their pin loads
+     - one extraction with the platform's extraction rules and the technology LEF's wire resistance, its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as the sign-off scales it
+     - flow/route_extract.tcl on the routed database
    * - func.sdc, shift.sdc, capture.sdc, scan_inputs.sdc, functional_inputs.sdc
      - the constraints of the three modes
      - the specification's periods and uncertainties, 5% OCV
