@@ -19,7 +19,9 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 7
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -spacing 5.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Two columns of cuts at each rail: a stack as wide as the strap closed Metal2 to Metal5 along
+# every strap and left global route over capacity where the straps pass the SRAMs' corners.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
