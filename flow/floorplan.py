@@ -50,6 +50,8 @@ NORTH_MARGIN = 20.0
 NORTH_CHANNEL = 150.0    # tap selector, mapper and LLR input FIFO under the north band
 SOFT_CHANNEL_MAX = 50.0  # channels this narrow between stacked macros are kept for wires
 SOFT_COLUMN_MAX = 125.0  # and between macros side by side: the column gap, not the north band's gaps
+CORNER_REACH = 40.0      # partial keep-out around each P memory corner
+CORNER_DENSITY = 30.0    # percent of the area there that cells may take
 
 SCAN_SWAP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
              "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
@@ -257,6 +259,18 @@ def main():
     for channel in soft_channels(rects):
         lines.append("set blockage [odb::dbBlockage_create $block " + " ".join(dbu(v) for v in channel) + "]")
         lines.append("$blockage setSoft")
+    lines.append("")
+    lines.append("# P MEMORY CORNERS")
+    lines.append("# Wires between the logic under u_p1 or over u_p0 and the centre turn round these corners,")
+    lines.append("# beside the P memories' own pins, so the cells there are kept sparse.")
+    for wrapper, lx, ly, ux, uy in rects:
+        if wrapper not in ("u_p0", "u_p1"):
+            continue
+        for cx, cy in ((lx, ly), (ux, ly), (lx, uy), (ux, uy)):
+            box = (max(cx - CORNER_REACH, x0), max(cy - CORNER_REACH, y0),
+                   min(cx + CORNER_REACH, top), min(cy + CORNER_REACH, top))
+            lines.append("set blockage [odb::dbBlockage_create $block " + " ".join(dbu(v) for v in box) + "]")
+            lines.append(f"$blockage setMaxDensity {CORNER_DENSITY}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     with open(out / "floorplan.txt", "a") as report:
@@ -271,7 +285,7 @@ def dbu(value):
 
 def soft_channels(rects):
     """Gaps between facing macro edges no wider than SOFT_CHANNEL_MAX (stacked) or SOFT_COLUMN_MAX
-    (side by side), less the halos."""
+    (side by side), less the halos; a column runs the full height of both macros."""
     channels = []
     for i, (_, alx, aly, aux, auy) in enumerate(rects):
         for _, blx, bly, bux, buy in rects[i + 1:]:
@@ -284,7 +298,8 @@ def soft_channels(rects):
             if overlap_y[1] - overlap_y[0] > 50:
                 low, high = (aux, blx) if aux <= blx else (bux, alx)
                 if 0 < high - low <= SOFT_COLUMN_MAX and high - low > 2 * HALO:
-                    channels.append((low + HALO, overlap_y[0], high - HALO, overlap_y[1]))
+                    # The whole taller side and its halo, so that no cells gather at the ends.
+                    channels.append((low + HALO, min(aly, bly) - HALO, high - HALO, max(auy, buy) + HALO))
     return channels
 
 
