@@ -46,6 +46,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's routing estimate comes before the tree and the repair buffers, which took the
+# busiest edges of global route up to a tenth over capacity: it aims at 0.9.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # CLOCK TREE
