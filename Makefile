@@ -199,7 +199,7 @@ ci: versions model-test bench place check-floorplan check-floorplan-case check-f
 # Scan chains, clock tree, routing and the GDS run in a flow variant of their own, from the
 # globally placed design of the stages above. Each stage writes its database and a DEF.
 .PHONY: scan-stitch scan-place clock-tree global-route detail-route finish chip-gds chip-density route-picture \
-  check-scan check-scan-case route-report
+  congestion-picture check-scan check-scan-case route-report
 
 ROUTE_VARIANT := route
 ROUTE_CORES ?= 6
@@ -325,6 +325,11 @@ route-picture: $(FINISH_STAMP)
 	DEF_FILE=$(abspath $(ROUTE_RESULTS)/6_final.def) IMAGE_FILE=$(abspath $(BUILD)/layout_routed.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_routed_picture.log 2>&1
 	cp $(BUILD)/layout_routed.png doc/layout.png
+
+# Global route congestion over the placement: over-full gcells in red, TopMetal1 straps in blue.
+congestion-picture: $(GRT_STAMP)
+	python3 scripts/congestion_picture.py --def $(ROUTE_RESULTS)/5_1_grt.def --report $(ROUTE_REPORTS)/congestion.rpt \
+	  $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef) --out $(BUILD)/congestion.png
 
 check-scan: $(FINISH_STAMP)
 	@$(call own_check,scan_chains,python3 scripts/check_scan_chains.py --def $(ROUTE_RESULTS)/6_final.def \
