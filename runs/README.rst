@@ -127,3 +127,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24
      - 1,325,230 placed, hold buffers 2.51%
      - whole-signoff-3.rst
+   * - 12:09 to 12:54 global route r1 to r8, rail vias and placement round the P memories
+     - 007ba4d (frozen)
+     - global route; r4 routed, extracted and timed in sign-off
+     - 59,768
+     - +0.593 (sign-off, r4); flow +0.67
+     - 0
+     - +0.010 (sign-off, every mode, r4)
+     - 85 to 9 tracks on 8 edges (r4)
+     - 0 router violations (r4)
+     - 1,326,308 placed (r4)
+     - global-route.rst
