@@ -1,7 +1,7 @@
 Global route: overflow at the P memories' corners
 =================================================
 
-Runs: the routing flow on the frozen RTL (007ba4d), ``make global-route ROUTE_CORES=4`` and, for the kept configuration, ``make route-report ROUTE_CORES=4`` and ``signoff run signoff/lofoten_tdfe.toml --only timing -j 4``, on 2026-12-25 between 12:09 and 12:54. Each run added one change to the one before, unless the table says otherwise. The release run (08:44, commit f14cba6, recorded in the release sign-off record) is the reference.
+Runs: the routing flow on the frozen RTL (007ba4d), ``make global-route ROUTE_CORES=4`` and, for the kept configuration, ``make route-report ROUTE_CORES=4`` and ``signoff run signoff/lofoten_tdfe.toml --only timing -j 4``, on 2026-12-25 between 12:09 and 12:54. Each run added one change to the one before, unless the table says otherwise. The release run (08:44, commit f14cba6, recorded in the release sign-off record) is the reference, and r4, the kept configuration, is commit e43b8a3. The diagnostic routes named below ran the flow's global route settings on a copy of the release database in a separate session.
 
 The release layout's global route ended 85 tracks over the adjusted capacity on 78 gcell edges, with no edge short of real tracks, and detailed routing cleared it. Global route then stops its rounds, so the overflow is left for detailed routing to resolve. Of the 85 tracks, 61 were on Metal2, 20 on Metal4 and 4 on Metal3, almost all on vertical edges.
 

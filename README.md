@@ -84,6 +84,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make route-report` | slack in every mode on the routed layout, and the clock report |
 | `make handoff` | the hand-off views |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
+| `make congestion-picture` | build/congestion.png, the global route's over-full gcells on the placement |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
