@@ -89,6 +89,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make handoff` | the hand-off views, each read back |
 | `make bond-map` | doc/bond_map.rst from the routed layout, checked against the interface document's pin table |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
+| `make congestion-picture` | build/congestion.png, the global route's over-full gcells on the placement |
 | `make -f tb/Makefile` | the testbench runs outside the sign-off, in Verilator or the simulator |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
