@@ -58,7 +58,8 @@
     "top": "lofoten_tdfe_tb",
     "files": [
       "tb/tdfe_tb_pkg.sv",
-      "tb/lofoten_tdfe_tb.sv"
+      "tb/lofoten_tdfe_tb.sv",
+      "tb/tdfe_tb_clock_gates.sv"
     ],
     "inc": [
       "tb"
@@ -77,6 +78,7 @@
       "+test=resets",
       "+test=resets_soft",
       "+test=resets_sweep",
+      "+test=test_mode",
       "+test=errors",
       "+test=limits"
     ]

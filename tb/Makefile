@@ -11,6 +11,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_FILES := tb/tdfe_tb_pkg.sv tb/lofoten_tdfe_tb.sv
 BENCH_DEPS := $(BENCH_FILES) tb/tdfe_tb_runs.svh
 
+# TEST MODE AND CLOCK GATES
+RUNS += test_mode
+BENCH_FILES += tb/tdfe_tb_clock_gates.sv
+BENCH_DEPS += tb/tdfe_tb_clock_gates.sv tb/tdfe_tb_test_mode.svh
+
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_FILES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \

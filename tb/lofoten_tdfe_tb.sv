@@ -815,6 +815,8 @@ module lofoten_tdfe_tb;
     finish_run();
   end
 
+  `include "tdfe_tb_test_mode.svh"
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -833,6 +835,7 @@ module lofoten_tdfe_tb;
       "resets":       run_resets();
       "resets_soft":  run_resets_soft();
       "resets_sweep": run_resets_sweep();
+      "test_mode":    run_test_mode();
       "errors":       run_errors();
       "limits":       run_limits();
       "xcheck":       run_xcheck();
