@@ -306,6 +306,32 @@ The rst_n figure comes from the io side: two io_clk edges assert its synchronize
 
 Clock gates are held open while their domain's reset is asserted, so every gated flop sees the reset. The SPI front end's command, address and data move at the last bit of a frame into a holding register that nothing clears, and a request toggle flips. The register file acts on a change of the synchronized toggle, and at its own reset takes the toggle's present value as already seen, so neither power-up nor reset gives a spurious write.
 
+Clock gating
+~~~~~~~~~~~~
+
+Four units run on gated copies of core_clk, each through the kit's latch-based gate cell (sg13g2_slgcp_1). A gate passes a rising edge of core_clk only when its enable, latched while core_clk is low, is high, or when scan_en is high. Each enable is the unit's own condition ORed with the core reset (rst_ctl), so that a gate is held open while its domain is in reset and every gated flop sees the reset (DR-3 in the Lofoten-TDFE design review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - unit
+     - open while
+   * - u_cg_rls
+     - RLS tracker
+     - the sequencer is in a pass (any state but IDLE, LOAD and DRAIN), or rst_ctl
+   * - u_cg_tapsel
+     - tap selector
+     - as u_cg_rls
+   * - u_cg_load
+     - sample loader
+     - the sequencer is in IDLE or LOAD, the loader is busy or the sample FIFO holds a word, or rst_ctl
+   * - u_cg_map
+     - soft mapper
+     - the sequencer is in PASS_START or PRIOR or finishing the mapper's last pair, the a-priori step starts, the mapper is busy, or rst_ctl
+
+Synthesis adds about 810 gates of the same cell on register enables of 16 bits or more, each open while its register's enable is high. Their test enables are tied low in the synthesized netlist and join scan_en with the chains. The testbench checks the rule at every instance of the cell and fails a run in which a gated clock rises while neither the latched enable nor the scan_en pin is high. The cell stays an instance in the RTL, in the mutants and in a netlist simulated with the cell as a module. A gate-level simulation that expands every cell into logic has no instance left, and the check does not act there.
+
 Test
 ----
 
