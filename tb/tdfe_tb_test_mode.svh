@@ -21,17 +21,23 @@
   // Shift edges on core_clk with scan_in held at value; checks after each falling edge
   task automatic scan_shift(input logic [7:0] value, input int edges, input bit check_short,
                             output logic [7:0] tail);
+    int tail_errors;
     force llr_in_data = value;
-    tail = 8'hxx;
+    tail = 8'h00;
+    tail_errors = 0;
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       @(negedge core_clk);
       if (check_short && edge_number < SCAN_SHORTEST - 20)
         scan_expect(8'h00, $sformatf("edge %0d of a shift of %02h after a flush with zeros", edge_number, value));
       if (check_short && edge_number == SCAN_LONGEST + 10)
         tail = llr_out_data;
-      if (check_short && edge_number > SCAN_LONGEST + 10 && llr_out_data !== tail)
-        fail($sformatf("test mode, edge %0d of a shift of %02h: llr_out_data changed from %b to %b", edge_number,
-                       value, tail, llr_out_data));
+      if (check_short && edge_number >= SCAN_LONGEST + 10
+          && ((llr_out_data !== 8'h00 && llr_out_data !== value) || llr_out_data !== tail)) begin
+        tail_errors++;
+        if (tail_errors <= 4)
+          fail($sformatf("test mode, edge %0d of a shift of %02h: llr_out_data is %b, neither tied low nor %b",
+                         edge_number, value, llr_out_data, value));
+      end
     end
   endtask
 
@@ -59,9 +65,7 @@
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_shift(8'h00, SCAN_FLUSH, 1'b0, tail);
-    scan_expect(8'h00, $sformatf("after a flush of %0d edges", SCAN_FLUSH));
-    if (func_data != 8'h00 && llr_out_data === func_data)
-      fail($sformatf("test mode: llr_out_data still shows the waiting LLR %02h", func_data));
+    scan_expect(8'h00, $sformatf("after a flush of %0d edges with LLR %02h waiting", SCAN_FLUSH, func_data));
 
     // capture selected, clocks stopped: the pads still carry scan_out
     core_run = 1'b0;
@@ -77,12 +81,9 @@
 
     // ones through every chain
     scan_shift(8'hFF, SCAN_FLUSH, 1'b1, tail);
-    if (tail !== 8'h00 && tail !== 8'hFF)
-      fail($sformatf("test mode: after %0d edges of ones llr_out_data is %b, neither tied nor shifted", SCAN_FLUSH,
-                     tail));
-    else if (tail === 8'hFF)
+    if (tail === 8'hFF)
       note($sformatf("test mode: llr_out_data %02h after %0d edges of ones, from the chains", tail, SCAN_FLUSH));
-    else
+    else if (tail === 8'h00)
       note($sformatf("test mode: llr_out_data %02h after %0d edges of ones, tied", tail, SCAN_FLUSH));
 
     // functional again after rst_n
