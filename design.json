@@ -58,8 +58,7 @@
     "top": "lofoten_tdfe_tb",
     "files": [
       "tb/tdfe_tb_pkg.sv",
-      "tb/lofoten_tdfe_tb.sv",
-      "tb/tdfe_tb_clock_gates.sv"
+      "tb/lofoten_tdfe_tb.sv"
     ],
     "inc": [
       "tb"

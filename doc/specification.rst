@@ -330,7 +330,7 @@ Four units run on gated copies of core_clk, each through the kit's latch-based g
      - soft mapper
      - the sequencer is in PASS_START or PRIOR or finishing the mapper's last pair, the a-priori step starts, the mapper is busy, or rst_ctl
 
-Synthesis adds about 810 gates of the same cell on register enables of 16 bits or more, each open while its register's enable is high. Their test enables are tied low in the synthesized netlist and join scan_en with the chains. The testbench checks the rule at every instance of the cell and fails a run in which a gated clock rises while neither the latched enable nor the scan_en pin is high. The cell stays an instance in the RTL, in the mutants and in a netlist simulated with the cell as a module. A gate-level simulation that expands every cell into logic has no instance left, and the check does not act there.
+Synthesis adds about 810 gates of the same cell on register enables of 16 bits or more, each open while its register's enable is high. Their test enables are tied low in the synthesized netlist and join scan_en with the chains. The project's own testbench runs check the rule at every instance of the cell, and fail a run in which a gated clock rises while neither the latched enable nor the scan_en pin is high. The check is bound into the chip, so the sign-off's bench runs, which may only use the pins, leave it out. It acts in the RTL and in a netlist simulated with the gate cell as a module, and not where a gate-level simulation expands every cell into logic.
 
 Test
 ----

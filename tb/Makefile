@@ -12,6 +12,7 @@ BENCH_FILES := tb/tdfe_tb_pkg.sv tb/lofoten_tdfe_tb.sv
 BENCH_DEPS := $(BENCH_FILES) tb/tdfe_tb_runs.svh
 
 # TEST MODE AND CLOCK GATES
+# The clock gate check binds into the chip, so design.json leaves it out of the sign-off's bench.
 RUNS += test_mode
 BENCH_FILES += tb/tdfe_tb_clock_gates.sv
 BENCH_DEPS += tb/tdfe_tb_clock_gates.sv tb/tdfe_tb_test_mode.svh

@@ -2,8 +2,9 @@
 
 // CLOCK GATE RULE
 // A gate passes a rising edge only if the GATE value latched while CLK was low was high, or the
-// chip's scan_en pin is high. The check is bound to the kit's gate cell, which stays an instance in
-// the RTL, in mutants and in the netlists, and it arms once the bench's first reset has acted.
+// chip's scan_en pin is high. The check is bound to the kit's gate cell and arms once the bench's
+// first reset has acted. It looks inside the chip, which the sign-off's bench runs may not do, so
+// only the runs of tb/Makefile load it.
 module tdfe_tb_clock_gate_check (
   input logic CLK,
   input logic GATE,
