@@ -8,7 +8,8 @@
   localparam int SCAN_SHORTEST = 1323;
   localparam int SCAN_LONGEST  = 1330;
 
-  int scan_errors = 0;
+  int         scan_errors = 0;
+  logic [7:0] scan_in_value;
 
   task automatic scan_expect(input logic [7:0] expected, input string what);
     if (llr_out_data !== expected) begin
@@ -22,7 +23,8 @@
   task automatic scan_shift(input logic [7:0] value, input int edges, input bit check_short,
                             output logic [7:0] tail);
     int tail_errors;
-    force llr_in_data = value;
+    scan_in_value = value;
+    force llr_in_data = scan_in_value;
     tail = 8'h00;
     tail_errors = 0;
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
