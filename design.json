@@ -77,6 +77,7 @@
       "+test=resets",
       "+test=resets_soft",
       "+test=resets_sweep",
+      "+test=test_mode",
       "+test=errors",
       "+test=limits"
     ]
