@@ -361,13 +361,13 @@ chip-density: $(GDS_STAMP)
 # own checks of what the command does not measure. Every check runs, and the target fails unless
 # the verdict is SIGNOFF PASS and every own check passes. Results go to build/signoff/whole.
 .PHONY: signoff own-checks check-utilization check-tm2 check-signal-layers check-scan-shift check-four-state \
-  check-clocks check-hold-area
+  check-clocks check-hold-area check-rls-recursion
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-utilization check-tm2 check-signal-layers check-scan check-scan-shift check-four-state check-clocks \
-  check-hold-area
+  check-hold-area check-rls-recursion
 
 signoff: chip-gds route-report
 	mkdir -p $(BUILD)/signoff
@@ -402,6 +402,12 @@ check-scan-shift: $(FINISH_STAMP)
 check-four-state:
 	@$(call own_check,four_state,scripts/four_state_check.sh)
 
+# The RLS recursion of every channel update in the testbench's RTL runs, which carry the checker
+# bound into tdfe_rls; the workload run must report the largest.
+check-rls-recursion:
+	@$(call own_check,rls_recursion,$(MAKE) --no-print-directory -f tb/Makefile verilator \
+	  && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(BUILD)/tb/workload.log)
+
 # Clock tree targets on the routed layout, insertion counted from the clock pads' input pins.
 check-clocks: $(FINISH_STAMP)
 	@$(call own_check,clock_tree,$(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_RESULTS)/6_final.spef \
@@ -415,8 +421,8 @@ check-hold-area: $(FINISH_STAMP)
 	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
 
 # The own checks must fail on their bad cases; the fill must stop on a die that leaves it nothing.
-.PHONY: check-own-cases
-check-own-cases: $(FINISH_STAMP)
+.PHONY: check-own-cases check-rls-recursion-case
+check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
@@ -426,6 +432,17 @@ check-own-cases: $(FINISH_STAMP)
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
 	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
+
+# The RLS recursion checker must stop a bench run whose bound is a cycle short of the RTL's recursion.
+RECURSION_CASE_LOG := $(BUILD)/tb/cases/rls_recursion_limit.log
+
+check-rls-recursion-case:
+	$(MAKE) --no-print-directory -f tb/Makefile $(BUILD)/tb/obj/Vlofoten_tdfe_tb
+	mkdir -p $(dir $(RECURSION_CASE_LOG))
+	-$(BUILD)/tb/obj/Vlofoten_tdfe_tb $$(cat tests/cases/rls_recursion_limit.args) +cases=tests/cases +period_ns=8.70 \
+	  > $(RECURSION_CASE_LOG) 2>&1
+	grep -m1 "RLS recursion took" $(RECURSION_CASE_LOG)
+	! grep -qx "BENCH PASS" $(RECURSION_CASE_LOG)
 
 # HAND-OFF VIEWS
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and

@@ -10,6 +10,9 @@ PLUSARGS ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := tb/tdfe_tb_pkg.sv tb/lofoten_tdfe_tb.sv
 BENCH_DEPS := $(BENCH_FILES) tb/tdfe_tb_runs.svh
+# The sign-off counts a bind as reaching inside the design, so only these runs carry the RLS
+# recursion checker.
+CHECK_FILES := tb/tdfe_rls_recursion_check.sv
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_FILES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -34,11 +37,11 @@ sim: $(addprefix $(BENCH_DIR)/sim.,$(addsuffix .log,$(RUNS)))
 # undriven, so these runs use zero-delay stand-ins of the few kit cells that the RTL instantiates.
 VERILATOR_BIN := $(BENCH_DIR)/obj/Vlofoten_tdfe_tb
 
-$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) tb/kit_cell_models.sv design.json
+$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) $(CHECK_FILES) tb/kit_cell_models.sv design.json
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -Itb -Irtl --x-initial unique --x-assign unique \
 	  --Mdir $(BENCH_DIR)/obj --top-module lofoten_tdfe_tb -j 8 \
-	  tb/kit_cell_models.sv $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  tb/kit_cell_models.sv $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) $(CHECK_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; false)
 
 $(BENCH_DIR)/%.log: $(VERILATOR_BIN) FORCE

@@ -120,6 +120,14 @@ module lofoten_tdfe_tb;
   endtask
 
   task automatic finish_run();
+    if (rls_check_bound && rls_recursions > 0) begin
+      note($sformatf("%0d RLS recursions measured", rls_recursions));
+      $display("FIGURE rls_recursion_cycles %0d", rls_recursion_max);
+    end else if (rls_check_bound && out_total > 0) begin
+      errors++;
+      $display("ERROR %0.3f us [%s] no RLS recursion measured in a run that sent %0d LLRs", $realtime / 1000.0,
+               test_name, out_total);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -70,6 +70,13 @@ package tdfe_tb_pkg;
     endcase
   endfunction
 
+  // RLS RECURSION
+  // Kept by the checker that the testbench's own RTL runs bind into tdfe_rls; the sign-off's
+  // runs leave it unbound.
+  bit rls_check_bound = 1'b0;
+  int rls_recursions = 0;
+  int rls_recursion_max = 0;
+
   // BLOCK SIZES
   localparam int SYMBOLS      = 512;
   localparam int LLRS         = 1024;

@@ -71,7 +71,7 @@ The sign-off, outside CI (about two and a half hours, most of it DRC and the gat
 
     make signoff
 
-It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `signoff run` on it in every mode at every corner, and then the project's own checks of what the command does not measure, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew per SRAM group, and hold-buffer area. It fails unless the verdict is SIGNOFF PASS and every own check passes. `make check-own-cases` shows each own check failing on its bad input. Other targets:
+It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `signoff run` on it in every mode at every corner, and then the project's own checks of what the command does not measure, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew per SRAM group, hold-buffer area, and the RLS recursion bound in the testbench's RTL runs. It fails unless the verdict is SIGNOFF PASS and every own check passes. `make check-own-cases` shows each own check failing on its bad input. Other targets:
 
 | target | does |
 |---|---|
