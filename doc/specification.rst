@@ -187,7 +187,7 @@ Units and schedule
 
 A symbol runs in two phases. Phase A fetches the four samples and the 64 regressor entries, computes z on the lanes, combines, writes the two LLRs and, in pass 1, decides and writes the symbol. Phase B runs the four RLS updates one channel after the other while the correlator works through its 64 delays on the other memories.
 
-Each RLS update is a P x sweep over the 136 stored entries of the channel (256 complex MACs, each off-diagonal entry used twice), the recursion, and an update sweep that reads, updates and writes back the 136 entries. The recursion runs from the registered read of the last P entry that pi needs to the first P write-back, and takes at most 24 cycles: P read register 1, last MAC 3, gamma tail 3, reciprocal 8, first gain 2, first entry update 5, write register 1, with one cycle spare. No long wire may take a stage inside it, so the lanes and the gain unit sit between the two P SRAMs.
+Each RLS update is a P x sweep over the 136 stored entries of the channel (256 complex MACs, each off-diagonal entry used twice), the recursion, and an update sweep that reads, updates and writes back the 136 entries. The recursion takes at most 24 core_clk cycles. It starts at the edge at which the read data register of the u_p0 or u_p1 wrapper takes the last P entry that pi needs, which the tracker requested two edges earlier with the last command of the P x sweep. It ends at the edge at which the tracker's P write register (p0_wr_en or p1_wr_en with its address and data) takes the first updated entry, one edge before the macro writes it. At two lanes the RTL uses all 24 cycles, so none is spare: last MAC 5, gamma tail 5, reciprocal 4, first gain 3, first entry update 6 and write register 1. The testbench times every recursion and prints the largest of a run as the figure rls_recursion_cycles, which was 24 in each of the seven runs that equalize symbols, over 8,192 recursions in the workload run (``make check-rls-recursion`` at 12:58 on commit 8508738). No long wire may take a stage inside the recursion, so the lanes and the gain unit sit between the two P SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +314,8 @@ The design has full scan with eight chains. In `shift` and in capture, test_mode
 The capture cycle (test_mode 1, scan_en 0) is timed as a mode of its own. In it all trees run from the core_clk pad, so a path that is an asynchronous crossing in `func` becomes a timed path between trees of different insertion delay, and it must meet hold. In `shift` the functional inputs of the scan flops are not selected, so only this mode shows those paths.
 
 Behind their muxes the io_clk and spi_clk trees are shorter than the core tree, which reaches the whole die. Delay cells on each mux's test input bring both trees to within 0.2 ns of the core tree's mean insertion in the test modes, so that the port registers of shift and capture stay inside the sign-off's port skew and the paths between trees need few hold buffers. In `func` the test inputs are not selected and the delay cells carry no clock.
+
+The testbench's RLS recursion checker is bound to tdfe_rls and acts in RTL runs only, because the netlists and the flattened design of the mutant runs have no tdfe_rls and Verilator ignores a bind to a missing module without a message. The sign-off counts a bind as reaching inside the design, so the checker is compiled only into the project's own bench runs (``make check-rls-recursion``) and not into the sign-off's.
 
 RTL freeze
 ----------
