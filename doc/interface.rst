@@ -140,7 +140,7 @@ Two register bits give soft resets without the register file:
      - as RST_IO, and the whole datapath on core_clk: tracker, tap selector and equalizer state
      - register file, IRQ_STATUS, counters
 
-A soft reset that finds a block in progress sets IRQ_STATUS.ABORT. The LLRs that were accepted or queued for that block are lost, and the decoder must treat the block as abandoned. The chip then waits for the next frame that starts with smp_first. A soft reset takes at most 16 io_clk cycles, and CTRL reads its bit as 1 until it has ended. A write of 1 to a soft-reset bit that is already running is ignored.
+A soft reset that finds a block in progress sets IRQ_STATUS.ABORT. The LLRs that were accepted or queued for that block are lost, and the decoder must treat the block as abandoned. The chip then waits for the next frame that starts with smp_first. A soft reset takes at most 16 io_clk cycles, and CTRL reads its bit as 1 until it has ended. A write that would start a soft reset while one of either kind runs starts nothing, and only its ENABLE bit takes effect.
 
 Block sequence
 --------------
@@ -205,7 +205,7 @@ In a read, data bit 15 is launched at rising edge 16 and sampled by the master a
 Registers
 ---------
 
-Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not listed read 0 and ignore writes. Every register resets to the value given, on rst_n only.
+Registers are 16 bits wide at 7-bit addresses. Unused bits read 0 and ignore writes, and addresses not listed (0x0F to 0x7F) read 0 and ignore writes. A write to a read-only register (access R) is ignored. No bit is write-only: every writable bit reads back as written, except the soft-reset bits of CTRL, which read 1 only while their reset runs, and the bits of IRQ_STATUS, which a write of 1 clears. Every register takes the reset value given when rst_n is low, and the soft resets leave the register file as it is. STATUS shows the state of the chip rather than a stored value, and its reset value is that of an idle two-lane chip.
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +224,17 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not 
      - CTRL
      - RW
      - 0x0000
-     - [0] ENABLE: accept frames. [1] RST_CORE and [2] RST_IO: write 1 to start a soft reset; read 1 while it runs
+     - [0] ENABLE: accept frames; every write to CTRL sets it from bit 0. [1] RST_CORE and [2] RST_IO: a write of 1 starts a soft reset, a write of 0 has no effect, and each reads 1 while its reset runs
    * - 0x02
      - STATUS
      - R
-     - 0x0000
-     - [2:0] STATE: 0 idle, 1 loading, 2 a-priori input, 3 pass running, 4 draining the output FIFO, 5 in reset. [4:3] PASS: pass number minus 1. [9:8] LANES: lane count minus 1
+     - 0x0100
+     - [2:0] STATE: 0 idle, 1 loading, 2 a-priori input, 3 pass running, 4 draining the output FIFO, 5 soft reset running. [4:3] PASS: pass number minus 1 of the pass in progress, kept after the block until the next frame has loaded, and cleared by every reset. [9:8] LANES: lane count minus 1, which is 1 in this chip
    * - 0x03
      - IRQ_STATUS
-     - W1C
+     - R/W1C
      - 0x0000
-     - [0] DONE, [1] PASS, [2] ABORT, [3] OVERRUN, [4] SHORT, [5] DROPPED, [6] MEMERR
+     - [6:0] event bits, listed below. A write of 1 clears a bit and a write of 0 leaves it
    * - 0x04
      - IRQ_ENABLE
      - RW
@@ -274,7 +274,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not 
      - MEM_ADDR
      - RW
      - 0x0000
-     - [8:0] address, [10:9] memory: 0 snapshot, 1 energy, 2 tap delays. A write starts a read into MEM_DATA
+     - [8:0] address, [10:9] memory: 0 snapshot, 1 energy, 2 tap delays. A write while the chip is idle starts a read into MEM_DATA
    * - 0x0C
      - MEM_DATA_HI
      - R
@@ -291,9 +291,39 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not 
      - 0x0000
      - free for the host
 
+Each bit of IRQ_STATUS is set by one event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - IRQ_STATUS bit
+     - name
+     - set when
+   * - 0
+     - DONE
+     - the last LLR of a block has left the output port
+   * - 1
+     - PASS
+     - the last LLR of a pass has been written to the output FIFO
+   * - 2
+     - ABORT
+     - a soft reset starts while a block is in progress (STATUS.STATE 1 to 4)
+   * - 3
+     - OVERRUN
+     - a sample byte finds the sample FIFO full
+   * - 4
+     - SHORT
+     - smp_first comes during the load of a frame
+   * - 5
+     - DROPPED
+     - a frame is discarded and counted in FRAMES_DROPPED
+   * - 6
+     - MEMERR
+     - MEM_ADDR is written while a block is in progress (STATUS.STATE 1 to 4)
+
 TAPS, RLS, LLR_SCALE and PASSES are read by the chip when a frame starts loading, so a write during a block acts from the next block. A CURSOR above 63 cannot be written. The pass-1 window is 16 consecutive delays starting at WINDOW, moved just far enough to hold CURSOR and to end at delay 63 or below.
 
-Memory window. A write to MEM_ADDR while the chip is idle reads the addressed word into MEM_DATA_HI and MEM_DATA_LO within 8 core_clk cycles. A write while a block is in progress leaves MEM_DATA unchanged and sets IRQ_STATUS.MEMERR. The three memories are:
+Memory window. A write to MEM_ADDR while the chip is idle reads the addressed word into MEM_DATA_HI and MEM_DATA_LO within 8 core_clk cycles. A write while a block is in progress leaves MEM_DATA unchanged and sets IRQ_STATUS.MEMERR, although MEM_ADDR still takes the new value. Memory 3, and addresses of memory 2 with bits [8:6] not 0, read as 0. The three memories are:
 
 .. list-table::
    :header-rows: 1

@@ -45,9 +45,11 @@ package tdfe_tb_pkg;
   localparam int STATE_RESET   = 5;
 
   // REGISTER RESET VALUES AND WRITABLE BITS
+  // STATUS.LANES reads 1 at two lanes
   function automatic logic [15:0] reset_value(input logic [6:0] address);
     case (address)
       REG_ID:        return CHIP_ID;
+      REG_STATUS:    return 16'h0100;
       REG_PASSES:    return 16'h0003;
       REG_TAPS:      return 16'h0808;
       REG_RLS:       return 16'hFC06;

@@ -227,11 +227,11 @@
     load_case(CASE_B);
     power_on();
 
-    // reset values, and addresses not listed
-    for (int address = 0; address < 16; address++)
+    // reset values of every register in full, and addresses not listed
+    for (int address = 0; address < 16; address++) begin
       shadow[address] = reset_value(7'(address));
-    check_all_registers(shadow, "after rst_n");
-    expect_register(7'h0F, 16'h0000);
+      expect_register(7'(address), shadow[address], 16'hFFFF, "after rst_n");
+    end
     expect_register(7'h10, 16'h0000);
     expect_register(7'h7F, 16'h0000);
 
