@@ -316,7 +316,7 @@ Each bit of IRQ_STATUS is set by one event:
      - smp_first comes during the load of a frame
    * - 5
      - DROPPED
-     - a frame is discarded and counted in FRAMES_DROPPED
+     - a frame is refused at its smp_first, while a block is processed or with CTRL.ENABLE clear, and counted in FRAMES_DROPPED
    * - 6
      - MEMERR
      - MEM_ADDR is written while a block is in progress (STATUS.STATE 1 to 4)
