@@ -402,13 +402,13 @@ chip-density: $(GDS_STAMP)
 # own checks of what the command does not measure. Every check runs, and the target fails unless
 # the verdict is SIGNOFF PASS and every own check passes. Results go to build/signoff/whole.
 .PHONY: signoff own-checks check-utilization check-tm2 check-signal-layers check-scan-shift check-four-state \
-  check-clocks check-hold-area
+  check-clocks check-hold-area check-rls-recursion
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-utilization check-tm2 check-signal-layers check-scan check-scan-shift check-four-state check-clocks \
-  check-hold-area
+  check-hold-area check-rls-recursion
 
 signoff: chip-gds route-report
 	mkdir -p $(BUILD)/signoff
@@ -443,6 +443,12 @@ check-scan-shift: $(FINISH_STAMP)
 check-four-state:
 	@$(call own_check,four_state,scripts/four_state_check.sh)
 
+# The RLS recursion of every channel update in the testbench's RTL runs, which carry the checker
+# bound into tdfe_rls; the workload run must report the largest.
+check-rls-recursion:
+	@$(call own_check,rls_recursion,$(MAKE) --no-print-directory -f tb/Makefile verilator \
+	  && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(BUILD)/tb/workload.log)
+
 # Clock tree targets on the routed layout in every mode at both corners, insertion counted from
 # the clock pads' input pins.
 check-clocks: $(EXTRACT_STAMP)
@@ -474,8 +480,8 @@ check-hold-area: $(FINISH_STAMP)
 
 # The own checks must fail on their bad cases, the fill must stop on a die that leaves it nothing,
 # and the corner extraction on a net without wires.
-.PHONY: check-own-cases
-check-own-cases: $(FINISH_STAMP)
+.PHONY: check-own-cases check-rls-recursion-case
+check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
@@ -504,6 +510,17 @@ BOND_MAP_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 bond-map: $(FINISH_STAMP)
 	python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
 	  --out doc/bond_map.rst
+
+# The RLS recursion checker must stop a bench run whose bound is a cycle short of the RTL's recursion.
+RECURSION_CASE_LOG := $(BUILD)/tb/cases/rls_recursion_limit.log
+
+check-rls-recursion-case:
+	$(MAKE) --no-print-directory -f tb/Makefile $(BUILD)/tb/obj/Vlofoten_tdfe_tb
+	mkdir -p $(dir $(RECURSION_CASE_LOG))
+	-$(BUILD)/tb/obj/Vlofoten_tdfe_tb $$(cat tests/cases/rls_recursion_limit.args) +cases=tests/cases +period_ns=8.70 \
+	  > $(RECURSION_CASE_LOG) 2>&1
+	grep -m1 "RLS recursion took" $(RECURSION_CASE_LOG)
+	! grep -qx "BENCH PASS" $(RECURSION_CASE_LOG)
 
 # HAND-OFF VIEWS
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and

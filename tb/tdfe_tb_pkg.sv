@@ -45,9 +45,11 @@ package tdfe_tb_pkg;
   localparam int STATE_RESET   = 5;
 
   // REGISTER RESET VALUES AND WRITABLE BITS
+  // STATUS.LANES reads 1 at two lanes
   function automatic logic [15:0] reset_value(input logic [6:0] address);
     case (address)
       REG_ID:        return CHIP_ID;
+      REG_STATUS:    return 16'h0100;
       REG_PASSES:    return 16'h0003;
       REG_TAPS:      return 16'h0808;
       REG_RLS:       return 16'hFC06;
@@ -69,6 +71,13 @@ package tdfe_tb_pkg;
       default:        return 16'h0000;
     endcase
   endfunction
+
+  // RLS RECURSION
+  // Kept by the checker that the testbench's own RTL runs bind into tdfe_rls; the sign-off's
+  // runs leave it unbound.
+  bit rls_check_bound = 1'b0;
+  int rls_recursions = 0;
+  int rls_recursion_max = 0;
 
   // BLOCK SIZES
   localparam int SYMBOLS      = 512;
