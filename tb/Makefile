@@ -44,6 +44,7 @@ sim: $(addprefix $(BENCH_DIR)/sim.,$(addsuffix .log,$(RUNS)))
 VERILATOR_BIN := $(BENCH_DIR)/obj/Vlofoten_tdfe_tb
 
 $(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) $(CHECK_FILES) tb/kit_cell_models.sv design.json
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -Itb -Irtl --x-initial unique --x-assign unique \
 	  --Mdir $(BENCH_DIR)/obj --top-module lofoten_tdfe_tb -j 8 \
