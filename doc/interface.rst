@@ -140,6 +140,8 @@ Two register bits give soft resets without the register file:
      - as RST_IO, and the whole datapath on core_clk: tracker, tap selector and equalizer state
      - register file, IRQ_STATUS, counters
 
+No reset clears an SRAM. A reset first closes the ports, and the core_clk logic enters reset only once they have closed, so a pass in progress can go on writing its own words for a few core_clk cycles after rst_n falls or a soft reset starts. From the cycle in which the core_clk logic enters reset, no SRAM is written until the next frame starts loading or the next pass starts. A reset between blocks therefore leaves every memory as it was, and only the words of a pass cut short are undefined (the memory window, section Registers).
+
 A soft reset that finds a block in progress sets IRQ_STATUS.ABORT. The LLRs that were accepted or queued for that block are lost, and the decoder must treat the block as abandoned. The chip then waits for the next frame that starts with smp_first. A soft reset takes at most 16 io_clk cycles, and CTRL reads its bit as 1 until it has ended. A write that would start a soft reset while one of either kind runs starts nothing, and only its ENABLE bit takes effect.
 
 Block sequence
