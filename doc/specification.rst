@@ -217,7 +217,7 @@ Each RLS update is a P x sweep over the 136 stored entries of the channel (256 c
      - 178
      - 712
 
-At three lanes the update sweep is bound by the two write ports. The correlator needs 512 u_energy cycles a symbol, which fits under phase B at every lane count. The symbol time is phase A plus phase B; the testbench's workload run measures it as the figure symbol_cycles (core_clk cycles of the four passes over 2,048 symbols).
+The table sums the phases. The tracker's channel step at two lanes is 217 cycles, three fewer, because the update sweep's reads start 16 cycles after the P x sweep, before the recursion has ended. At three lanes the update sweep is bound by the two write ports. The correlator needs 512 u_energy cycles a symbol, which fits under phase B at every lane count. The symbol time is phase A plus phase B; the testbench's workload run measures it as the figure symbol_cycles (core_clk cycles of the four passes over 2,048 symbols).
 
 Memories
 --------
