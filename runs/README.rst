@@ -160,3 +160,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - 0 router violations (r4)
      - 1,326,308 placed (r4)
      - global-route.rst
+   * - 13:46 release 1.0, make signoff on a clean clone of 4ea7004
+     - 007ba4d (frozen)
+     - whole sign-off, SIGNOFF OPEN (mutants, routing top layer)
+     - 59,768
+     - +0.539 func, +2.037 shift and capture
+     - 0
+     - +0.033
+     - 11 tracks on 10 edges
+     - drc passes, lvs 24 of 24, 0 router violations
+     - 1,327,547 placed, hold buffers 2.54%
+     - whole-signoff-4.rst

@@ -126,3 +126,8 @@ What was not checked
 - The sign-off ran only its timing check on r1 and r2. DRC, LVS, the gate-level runs and the rest of the whole sign-off were not run on the new layouts, and neither were the density run, the four-state check and the equivalence of the routed netlist.
 - The clock report in r2 passes shift and capture at 0.598 ns, 2 ps inside the target, while the sign-off reads 0.487 ns. A floorplan or tree that moves the io_clk or spi_clk latches can take the report over the target first.
 - The flow's routed extraction of the bond-pad nets (1.5 pF, 3.3 kOhm) was not corrected. The flow's routed timing reports still count it, and so do the Liberty models of the hand-off.
+
+Release 1.0
+-----------
+
+Release 1.0 (13:46, commit 4ea7004, record "Sign-off: release 1.0") carries this fix together with the global-route changes, which placed the design anew. The sign-off's clock_skew_ns read 0.559 ns, from u_core.u_llr_out_port.drained_q to the falling edge at u_scan_lockup_1_2 in shift and capture at the slow corner, and 0.323 ns over flops and SRAM clock pins alone. The clock report read 0.596 ns over every sink and 0.318 ns over flops and SRAM clock pins in the same modes, with the flow's per-corner extraction, and passed every group. Hold buffers took 2.54% of the standard-cell area.

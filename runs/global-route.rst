@@ -83,8 +83,9 @@ The congestion before and after, drawn by ``make congestion-picture`` (over-full
 
 .. image:: global-route-before.png
 .. image:: global-route-after.png
+.. image:: global-route-release.png
 
-The first picture is drawn from the release run's global route, the second from r4.
+The first picture is drawn from the 08:44 release run's global route, the second from r4, and the third from release 1.0 (13:46, commit 4ea7004), which joins these changes with the lockup-latch clocking of the clock-skew record and leaves 11 tracks on 10 edges, 9 gcells in all.
 
 Tried and not kept
 ------------------
@@ -125,3 +126,8 @@ Global route is not free of overflow: 9 tracks on 8 edges remain, none short of 
 Hold is worse than in the release run. The worst hold endpoints in every mode are u_p1's B_DIN[1] to B_DIN[7], whose registers sit about 600 um away in the centre. The repair after the clock tree holds them 0.25 ns above zero on estimated wires, and sign-off found +0.010 ns on r4 against +0.067 ns on the release run. In r7 and r8 the same pins read +0.06 to +0.08 ns in the flow's report. Each change to the floorplan places the design anew, and in r7 and r8 the test-mode and port paths moved by up to 1 ns. The timing of any one run therefore says little about a single change, and the SRAM input hold needs the repair after the clock tree to allow for it.
 
 Not checked: the kit's DRC and LVS and sign-off's grid, power and IR checks on the new rail connection (the connection keeps two cuts at every crossing, so a drop near the release run's 0.25% is expected), antennas in sign-off, and the chip GDS with fill.
+
+Release 1.0
+-----------
+
+In release 1.0 (13:46, commit 4ea7004, record "Sign-off: release 1.0") these changes run with the lockup latches clocked from higher up their branches and the flow's own thread count of six. Global route left 11 tracks on 10 edges, none short of tracks, and detailed routing 0 violations. The sign-off then passed DRC, LVS, grid, antenna and IR on the new rail connection, with a static drop of 0.37% (4.4 mV) against 0.25% before, and hold of +0.033 ns at the fast corner in every mode, again at u_p1's B_DIN pins.

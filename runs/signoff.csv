@@ -1,16 +1,16 @@
 name,figure,value
 lofoten_tdfe,bench_lanes,2
 lofoten_tdfe,bench_symbol_cycles,1007
-lofoten_tdfe,cell_area_um2,1.32523e+06
+lofoten_tdfe,cell_area_um2,1.32755e+06
 lofoten_tdfe,core_area_um2,3.14853e+06
 lofoten_tdfe,die_area_um2,6.18517e+06
 lofoten_tdfe,excepted_endpoints,53640
 lofoten_tdfe,exceptions,26
-lofoten_tdfe,hold_slack_ns,0.064739
+lofoten_tdfe,hold_slack_ns,0.032979
 lofoten_tdfe,max_delays_ns,48.7
 lofoten_tdfe,period_ns,8.7
-lofoten_tdfe,power_mw,41.0961
-lofoten_tdfe,setup_slack_ns,0.547205
+lofoten_tdfe,power_mw,41.8192
+lofoten_tdfe,setup_slack_ns,0.538905
 lofoten_tdfe,synth_cells,63817
 lofoten_tdfe,timed_endpoints,56912
-lofoten_tdfe,wire_length_um,4.44283e+06
+lofoten_tdfe,wire_length_um,4.46219e+06
