@@ -3,7 +3,7 @@ Lofoten-TDFE integration notes
 
 Lofoten-TDFE sits on the sonar board between the acoustic front end, which drives its sample port, and the FPGA that runs the channel decoder, which exchanges LLRs with it and configures it over SPI. It comes in a QFN-56 package with 14 pads a side, on a 2,487 um square die in IHP SG13G2. These notes collect what the board and its test need: supplies, power-up, clocks, timing at the pins, scan test and the views we hand over. The pins themselves, the registers and the block sequence are in the interface document, and the position of every bond pad is in the Lofoten-TDFE bond map.
 
-Unless another run is named, figures come from the release sign-off run of 08:44 on commit f14cba6 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release run on the frozen RTL). Nothing in these notes has been measured on silicon.
+Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0). Nothing in these notes has been measured on silicon.
 
 Supplies
 --------
@@ -56,7 +56,7 @@ Every side has one VDD/VSS pair and one IOVDD/IOVSS pair, on adjacent pins:
 
 The core takes its supply from all four VDD/VSS pairs through a ring on the two top metals, so every pair must be bonded and connected on the board. The same holds for the four IOVDD/IOVSS pairs, which feed the pad ring's own supply rails.
 
-The chip draws 41.1 mW in the workload, of which 12.0 mW is clock power. That is the sign-off's power check on the routed netlist with extracted parasitics, in the functional mode at the sign-off's typical corner (1.2 V, 25 C), with core_clk at 115 MHz and the activity of the testbench's workload. Glitches are not counted. The static IR drop at that power is 3.0 mV (0.25% of VDD), with VDD and VSS fed at the four core supply pads. The pads' own current is left out of that analysis.
+The chip draws 41.8 mW in the workload, of which 12.7 mW is clock power. That is the sign-off's power check on the routed netlist with extracted parasitics, in the functional mode at the sign-off's typical corner (1.2 V, 25 C), with core_clk at 115 MHz and the activity of the testbench's workload. Glitches are not counted. The static IR drop at that power is 4.4 mV (0.37% of VDD), with VDD and VSS fed at the four core supply pads. The pads' own current is left out of that analysis.
 
 The layout adds almost no decoupling. Its rows are filled with plain fill cells, with a single decap cell among them, so every supply needs its decoupling on the board, next to each adjacent pin pair. Only static IR drop was analysed, so the documents give no capacitance value. The current steps at the clock edges (12.0 mW of clock power at 115 MHz) were not simulated.
 
@@ -120,7 +120,7 @@ Clocks
 
 The three clocks are asynchronous to each other, and the board needs no phase relation between them. The uncertainties are the specification's, 3% of each period for setup, and they are the only allowance the timing makes for the clock sources. The jitter of each board clock must fit inside its figure. Every register takes the rising edge, but the constraints give each clock a 50% duty cycle, and the pulse widths at the flops and SRAM clock pins were checked against that half period. No other duty cycle was timed.
 
-core_clk enters the south-west pad and reaches the flops and SRAM clock pins 1.96 to 2.16 ns after the pad cell's input. io_clk and spi_sclk pass through the test clock muxes. io_clk reaches its input capture flops 1.71 ns after its pad at most. The chip's own insertion lies inside the port budgets below, so the board does not add it. spi_sclk idles low and may stop between frames. core_clk and io_clk must run whenever the chip is expected to work. A read returns 0 while core_clk is stopped, and the sample FIFO can overflow only then.
+core_clk enters the south-west pad and reaches the flops and SRAM clock pins 2.04 to 2.25 ns after the pad cell's input. io_clk and spi_sclk pass through the test clock muxes. io_clk reaches its input capture flops 1.66 ns after its pad at most. The chip's own insertion lies inside the port budgets below, so the board does not add it. spi_sclk idles low and may stop between frames. core_clk and io_clk must run whenever the chip is expected to work. A read returns 0 while core_clk is stopped, and the sample FIFO can overflow only then.
 
 Board timing
 ------------
@@ -145,7 +145,7 @@ Every budget counts from the rising edge of the clock at the chip's own pin. The
    * - test_mode, scan_en
      - tie them low
 
-The chip's own needs at the pins are far smaller than these budgets. The Liberty models of the hand-off give them for each port against its clock, and the bounds below are taken over both corners and over every load and input slew in their tables (``make handoff`` at 12:33 at commit 021dcd5, on the release run's routed layout):
+The chip's own needs at the pins are far smaller than these budgets. The Liberty models of the hand-off give them for each port against its clock, and the bounds below are taken over both corners and over every load and input slew in their tables (``make handoff`` at 14:41 on the release 1.0 layout, commit 4ea7004):
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +155,23 @@ The chip's own needs at the pins are far smaller than these budgets. The Liberty
      - hold
      - clock-to-output
    * - io_clk inputs
-     - 6.3 ns or less
-     - 0.6 ns or less
+     - 7.4 ns or less
+     - 0.9 ns or less
      -
    * - io_clk outputs
      -
      -
-     - 1.9 to 8.1 ns
+     - 1.7 to 8.3 ns
    * - spi_cs_n, spi_mosi
-     - 7.6 ns or less
-     - 0 ns or less
+     - 6.8 ns or less
+     - 0.01 ns or less
      -
    * - spi_miso
      -
      -
-     - 2.0 to 8.0 ns
+     - 1.8 to 8.2 ns
 
-A mode-0 host changes spi_mosi at the falling edge, 50 ns after the rising edge at 10 MHz, which is later than the 45 ns of the constraints. The chip needs the new bit only 7.6 ns before the next rising edge, so about 40 ns remain for the host's own output delay and the traces.
+A mode-0 host changes spi_mosi at the falling edge, 50 ns after the rising edge at 10 MHz, which is later than the 45 ns of the constraints. The chip needs the new bit only 6.8 ns before the next rising edge, so about 40 ns remain for the host's own output delay and the traces.
 
 Every output pad is a 16 mA driver (sg13g2_IOPadOut16mA) and was timed with 10 pF on its pin. That load lies inside the pad's delay tables but above the Liberty's limits of 2.1 pF and 1.2 ns, so the constraints set 12 pF and 5 ns at the pad pins instead. The board should keep each output at 10 pF or less, which is what was timed, and never above 12 pF. The inputs were timed with the edges of a strong core buffer (sg13g2_buf_4) at each pad. The board's own edge rates were not modelled.
 
@@ -179,7 +179,7 @@ SPI runs in mode 0, with spi_sclk idle low. The chip samples spi_mosi on rising 
 
 - Mode 0 (CPOL 0, CPHA 0), MSB first, transfers of 3 bytes for a write and 4 bytes for a read. The register value arrives in the third and fourth bytes of a read, and the first two bytes read back 0.
 - Sampling exactly on the rising edge. A controller option that delays sampling, or samples at the end of the bit time, must be off, because spi_miso changes right after each rising edge at the pin.
-- A hold time at its sampling edge that, with the trace delays and the skew between its clock and the chip's, stays below the chip's fastest clock-to-output of 2.0 ns. The constraints give the host 0 ns of hold at the chip's pin, so a host that needs more is covered by this model figure alone, not by the sign-off.
+- A hold time at its sampling edge that, with the trace delays and the skew between its clock and the chip's, stays below the chip's fastest clock-to-output of 1.8 ns. The constraints give the host 0 ns of hold at the chip's pin, so a host that needs more is covered by this model figure alone, not by the sign-off.
 - spi_cs_n high for at least 100 ns between frames.
 
 Test
@@ -197,11 +197,11 @@ The chip has full scan with 8 chains. With test_mode high the test clock muxes p
    * - 0
      - llr_in_data[0], 56
      - llr_out_data[0], 29
-     - 1,323
+     - 1,330
    * - 1
      - llr_in_data[1], 55
      - llr_out_data[1], 30
-     - 1,327
+     - 1,329
    * - 2
      - llr_in_data[2], 54
      - llr_out_data[2], 31
@@ -209,36 +209,36 @@ The chip has full scan with 8 chains. With test_mode high the test clock muxes p
    * - 3
      - llr_in_data[3], 53
      - llr_out_data[3], 32
-     - 1,330
+     - 1,321
    * - 4
      - llr_in_data[4], 52
      - llr_out_data[4], 33
-     - 1,329
+     - 1,330
    * - 5
      - llr_in_data[5], 47
      - llr_out_data[5], 38
-     - 1,330
+     - 1,329
    * - 6
      - llr_in_data[6], 46
      - llr_out_data[6], 39
-     - 1,329
+     - 1,330
    * - 7
      - llr_in_data[7], 45
      - llr_out_data[7], 40
-     - 1,330
+     - 1,329
 
 The chains hold 10,628 registers and 11 lockup latches, which add no shift cycle (scan stitching of the release run). Loading or unloading every chain takes 1,330 shift cycles, 53.2 us at the shift clock.
 
-The shift clock is 25 MHz (40 ns) on core_clk, and the tester keeps the board's io_clk budgets against it at the pins: inputs valid from 20 ns after a rising edge to 2 ns after the next, outputs sampled 12 ns after the launching edge. Shift met setup by 1.903 ns at the slow corner and hold by 0.065 ns at the fast corner. The scan shift simulation of the routed netlist passed every chain with 0 mismatches.
+The shift clock is 25 MHz (40 ns) on core_clk, and the tester keeps the board's io_clk budgets against it at the pins: inputs valid from 20 ns after a rising edge to 2 ns after the next, outputs sampled 12 ns after the launching edge. Shift met setup by 2.037 ns at the slow corner and hold by 0.033 ns at the fast corner. The scan shift simulation of the routed netlist passed every chain with 0 mismatches.
 
-The capture cycle (test_mode 1, scan_en 0) runs at the same 40 ns period with the same tester budgets, and is timed as a mode of its own. In it all three trees run from the core_clk pad, so paths that cross between asynchronous clocks in normal operation are timed with hold as well. Capture met setup by 1.903 ns and hold by 0.067 ns. scan_en and test_mode are constants in each mode's timing, so the switch of scan_en between shift and capture is not timed. The tester should therefore change it only while core_clk is held low, and leave it time to settle before the next rising edge. We have no figure for how long scan_en takes to reach every register.
+The capture cycle (test_mode 1, scan_en 0) runs at the same 40 ns period with the same tester budgets, and is timed as a mode of its own. In it all three trees run from the core_clk pad, so paths that cross between asynchronous clocks in normal operation are timed with hold as well. Capture met setup by 2.037 ns and hold by 0.033 ns. scan_en and test_mode are constants in each mode's timing, so the switch of scan_en between shift and capture is not timed. The tester should therefore change it only while core_clk is held low, and leave it time to settle before the next rising edge. We have no figure for how long scan_en takes to reach every register.
 
 The register order of each chain is written by the routing flow to build/flow/scan/chain_order.txt, for pattern generation. It is not part of the hand-off views.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. It was last run at 12:33 at commit 021dcd5 on the release run's routed layout and finished without error.
+``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed.
 
 .. list-table::
    :header-rows: 1

@@ -5,49 +5,63 @@ Lofoten-TDFE is a four-channel turbo decision-feedback equalizer with RLS channe
 
 ![Routed layout as a floorplan: pad ring, the nine SRAMs by unit, TopMetal power grid and standard-cell density](doc/layout.png)
 
-The routed layout of the release run (08:44, commit f14cba6), drawn by `make route-picture` from its DEF with the signal wiring left out. It shows the pad ring with its bond pads, the nine SRAMs named by unit, the TopMetal1 and TopMetal2 straps and rings, and the standard-cell density in 40 um tiles, taken against the rows that each tile holds. doc/layout_placed.png is the CI flow's placement (`make picture`).
+The routed layout of release 1.0, drawn by `make route-picture` from its DEF with the signal wiring left out: the pad ring with its bond pads, the nine SRAMs named by unit, the TopMetal1 and TopMetal2 straps and rings, and the standard-cell density in 40 um tiles. doc/layout_placed.png is the CI flow's placement (`make picture`).
 
-The chip is **not signed off**. The release run of `make signoff` on a clean checkout (08:44, commit f14cba6) built it from synthesis to a GDS with seal ring and fill and gave SIGNOFF OPEN: 27 checks pass, among them slack in every mode at every corner, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs, and every own check passes. Two items stay open in signoff/pending. The mutation score is 80% against 85%, with survivors that no pin shows. The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` stands in. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die.
+Release 1.0
+-----------
+
+Release 1.0 is commit 4ea7004. Its figures below come from one run of `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` on a clean clone of that commit with an empty build folder, started at 13:46 on 2026-12-25 (the run record "Sign-off: release 1.0" in runs/, and runs/signoff.csv). The views handed over (`make handoff`), the clock report, the bond map and the picture were made from that run's layout.
+
+The chip is **not signed off**. The run gave SIGNOFF OPEN: 27 checks pass, among them slack in every mode at every corner, DRC, LVS, IR drop, power, crossings, equivalence, the RTL match and the gate-level runs, and every own check passes. Three items stay open in signoff/pending. The mutation score is 83% (25 of 30) against 85%, with five survivors that no pin shows (the record on mutants in runs/). The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` stands in. Global route leaves 11 tracks over capacity, which detailed routing clears with 0 violations. The RTL is frozen (the specification, section RTL freeze), and the outline is fixed at a 1,776.6 um core on a 2,487 um die.
+
+Changes since the previous release run (08:44, commit f14cba6):
+
+- The test-mode run checks the LLR pads with test_mode high and catches the scan-out multiplexer mutant.
+- The lockup latches are clocked from higher up their branches, which took the sign-off's clock skew over every sink from 0.77 to 0.56 ns.
+- Two cut columns at the rails, sparse P-memory corners and a full-height column channel took global route overflow from 85 to 11 tracks.
+- The flow's routed report extracts each corner as the sign-off does, and came within 0.05 ns of its setup and hold on this layout.
+- The RLS recursion is measured on every symbol, at 24 cycles, the bound.
+- The hand-off views are read back, and the integration notes, bond map and clock report are written.
 
 Targets
 -------
 
-Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Figures are from the release run of 08:44 (sign-off and own checks, runs/signoff.csv) unless another run is named.
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Every figure is from the release 1.0 run (sign-off, own checks and runs/signoff.csv) unless another run is named.
 
-| target | limit | measured |
+| target | limit | release 1.0 |
 |---|---|---|
-| setup, func, shift and capture | no violation | +0.547, +1.903 and +1.903 ns |
-| hold, every mode and corner | no violation | +0.065 ns at worst (shift, fast corner) |
-| starting utilization | 52% | 51.9% by the plan's definition (scan netlist over core less macros), fixed at RTL freeze; 56.1% for the globally placed cells |
-| core_clk insertion from the pad | 3.5 ns or less | 1.96 to 2.16 ns from the pad cell's input pin |
-| skew across flops and SRAM clock pins | 0.6 ns or less | 0.20 ns (0.39 ns latest late against earliest early); 0.05 to 0.13 ns within each SRAM's group. Over every clock sink, the lockup latches at their falling edge included, the release layout read 0.87 ns in the clock report and 0.77 ns in the sign-off's clock_skew_ns; with the latches clocked from higher up their branches (run r2 of the record "Clock skew: the lockup latches' falling edge", 12:38) these read 0.60 and 0.49 ns in the worst mode, shift and capture at the slow corner |
-| io_clk insertion at the input capture flops | 2.0 ns or less | 1.71 ns at most; 1.70 ns at the east output flops |
-| hold buffers | 8% of cell area or less | 2.51% (2,238 cells, 33,329 um2) |
-| static IR drop | 3% per rail or less | 0.25% (3.0 mV) |
-| clock-tree slew | only if the SDC limits it | the SDCs set no clock-path slew limit, so the project does not measure it; the sign-off's clock-pin slew is 64 ps |
+| setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns |
+| hold, every mode and corner | no violation | +0.033 ns at worst (every mode, fast corner, u_p1's write-data pins) |
+| starting utilization | 52% | 51.9% by the plan's definition (scan netlist over core less macros), fixed at RTL freeze; 56.1% for the placed cells |
+| core_clk insertion from the pad | 3.5 ns or less | 2.04 to 2.25 ns from the pad cell's input pin (func); at most 2.25 ns in every mode |
+| skew across flops and SRAM clock pins | 0.6 ns or less | 0.21 ns in func and 0.32 ns in shift and capture (clock report), 0.05 to 0.13 ns within each SRAM's group at the slow corner. Over every clock sink, the lockup latches' falling edge included, 0.60 ns in the clock report and 0.56 ns in the sign-off's clock_skew_ns |
+| io_clk insertion at the input capture flops | 2.0 ns or less | 1.66 ns; 1.66 ns at the east output flops |
+| hold buffers | 8% of cell area or less | 2.54% (2,293 cells, 33,692 um2) |
+| static IR drop | 3% per rail or less | 0.37% (4.4 mV) |
+| clock-tree slew | only if the SDC limits it | the SDCs set no clock-path slew limit, so the project does not measure it; the sign-off's clock-pin slew is 74 ps |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | passes |
-| scan shift | every chain shifts | 8 chains of 1,323 to 1,330 registers, 0 mismatches |
+| scan shift | every chain shifts | 8 chains of 1,321 to 1,330 registers, 0 mismatches |
 | density and DRC | the kit's rules | pass |
 | symbol time, each pass | 1,060 core_clk cycles or less at two lanes | 1,007 |
+| RLS recursion | 24 core_clk cycles or less | 24 on every symbol of every pass in the testbench's RTL runs |
 | die area | 6,190,000 um2 or less (the frozen outline) | 6,185,169 um2 (2,487 um square) |
-| power | none | 41.1 mW in the workload |
+| mutants | 85% of 30, 70% of 20 in control logic | 83% (25 of 30), 85% (17 of 20): open |
+| global route | no overflow | 11 tracks on 10 edges, 0 detailed-route violations: open |
+| power | none | 41.8 mW in the workload |
 | cells | about 31,000 planned | 59,768 logic cells, 10,628 flops, 814 clock gates at two lanes; planned size corrected in the specification |
-
-Global route still leaves 85 tracks over capacity on 78 edges near the corners of the P memories, which detailed routing clears (0 violations).
 
 Hand-over
 ---------
 
 | item | where |
 |---|---|
-| GDS with seal ring and fill, LEF abstract, Liberty at the slow and fast corner, routed netlist, SPEF, SDC by mode | `make handoff`, in build/handoff |
-| pad list and bond map | the interface document, section Pins, and the bond map (`make bond-map`) |
+| GDS with seal ring and fill, LEF abstract, Liberty at the slow and fast corner, routed netlist, SPEF at each corner, SDC by mode | `make handoff`, in build/handoff, each view read back (release 1.0 layout, 14:41) |
+| pad list and bond map | the interface document, section Pins, and the bond map (doc/bond_map.rst, `make bond-map`) |
 | clock report, insertion and skew by clock, SRAM group and lockup latch, in every mode at both corners | doc/clock_report.txt, written by `make clock-report-doc` and judged by `make check-clocks` |
 | SPI register map | the interface document, section Registers |
+| integration notes | doc/integration.rst |
 
-The Liberty models carry the flow's one extraction of the routed layout at both corners; the sign-off extracts each corner afresh. They are written from the functional mode's constraints, with the rst_n and scan-input exceptions restated in a form that the model writer keeps, and with the output pads at the constraints' 12 pF, so every output takes the board's 10 pF. Two faults stay in the models because no command of the model writer changes them: IOVDD is mapped to the core voltage (1.08 V slow, 1.32 V fast) instead of the I/O supply (3.0 V slow, 3.6 V fast), and the outputs' max_transition of 2.51 ns lies below the 2.96 ns that the slow model's outputs reach at 10 pF (`make handoff` at 12:33 at commit 021dcd5). The integration notes, section Hand-off views, give the details.
-
-`make handoff` reads every view back and fails on any warning. The LEF abstract and each corner's Liberty model are read in OpenROAD and linked under a board netlist (scripts/handoff_board.v), and their signal pins must agree with each other and with the board. The routed netlist's instances per cell must equal the cell references of the GDS's top cell, read with KLayout's Python module. Fill, decap, antenna and pad-ring filler cells, corners and bond pads are not in the netlist, so their GDS counts are held against the routed DEF instead, and the seal ring and metal fill are shapes of the top cell. Each mode's constraints, with its exceptions, are read on the routed netlist with the kit's slow Liberty, and any object that is not found fails. Each Liberty model's supply voltages are held against its corner's I/O Liberty, with IOVDD at the core voltage reported as open, and its output max_capacitance against the 10 pF board load. Its setup and hold arcs are held against the routed netlist under the functional mode's constraints, and an arc that these exclude or bound, or a timed input without an arc, fails. The SPEF is not read back. `make check-handoff-cases` shows each read-back failing on its bad input.
+Two faults stay in the Liberty models, because no command of the model writer changes them: IOVDD is given the core voltage (1.08 V slow, 1.32 V fast) instead of the I/O supply, and the outputs' max_transition of 2.51 ns lies below what the slow model's outputs reach at the board's 10 pF. The integration notes, section Hand-off views, give the details and what each read-back checks.
 
 Documents
 ---------
@@ -69,13 +83,13 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. It takes about 16 minutes.
+It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. It took 18 minutes on commit 4ea7004.
 
-The sign-off, outside CI (about two and a half hours, most of it DRC and the gate-level runs of the routed netlist, whose workload takes 53 minutes):
+The sign-off, outside CI (2 hours with SIGNOFF_JOBS=10 for release 1.0, most of it DRC, the mutants and the gate-level runs of the routed netlist):
 
     make signoff
 
-It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `signoff run` on it in every mode at every corner, and then the project's own checks of what the command does not measure, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew per SRAM group, hold-buffer area, and the RLS recursion bound in the testbench's RTL runs. It fails unless the verdict is SIGNOFF PASS and every own check passes. `make check-own-cases` shows each own check failing on its bad input. Other targets:
+It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `signoff run` on it in every mode at every corner, and then the project's own checks of what the command does not measure, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew per SRAM group, hold-buffer area, and the RLS recursion bound in the testbench's RTL runs. It fails unless the verdict is SIGNOFF PASS and every own check passes. `make check-own-cases` shows each own check failing on its bad input. A release then makes its hand-off from the same build with `make handoff clock-report-doc bond-map route-picture`, and commits the generated doc/clock_report.txt, doc/bond_map.rst and doc/layout.png. Other targets:
 
 | target | does |
 |---|---|
