@@ -41,12 +41,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - llr_in_data may change 2.0 ns after io_clk; with 2.5 ns of io_clk insertion at the north capture flops hold fails by about 0.5 ns. In shift, scan_in on the core tree misses hold by about 1.5 ns.
      - serious
      - Inputs may pass a load enable and hold-delay cells; input capture flops at 2.0 ns of io_clk insertion or less; scan_in paths get about 1.6 ns of delay cells.
-     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout. Result: func setup and hold pass at every corner in the whole sign-off run of 06:27; io_clk reaches the input capture flops in 1.71 ns at most (clock report, run r7); shift and capture hold, -0.46 ns in that run, met after the test-mode trees were lined up, and every mode passes at every corner in the release sign-off run of 08:44 (hold +0.065 ns at worst).
+     - Sign-off slack in every mode at both corners, and the project's clock report of io_clk insertion at the capture flops, on the first routed layout. Result: func setup and hold pass at every corner in the whole sign-off run of 06:27; io_clk reaches the input capture flops in 1.71 ns at most (clock report, run r7); shift and capture hold, -0.46 ns in that run, met after the test-mode trees were lined up, and every mode passes at every corner in the release sign-off run of 08:44 (hold +0.065 ns at worst). In release 1.0 (13:46, commit 4ea7004) every mode passes at both corners, and io_clk reaches the input capture flops 1.66 ns after its pad.
    * - DR-7
      - Hold at the SRAM inputs is 0.9 to 1.1 ns at the slow corner against 0.4 ns of flop clock-to-output, so a balanced tree gives about -0.7 ns.
      - serious
      - Macro clock pins at zero skew to their flops; one or two delay cells budgeted on each driven macro input; unused SRAM pins tied off in the wrappers.
-     - Sign-off hold slack at both corners and the project's hold-buffer area script, on the first routed layout. Result: func hold passes at every corner in the whole sign-off run of 06:27, with the SRAM clock pins at 2.18 to 2.29 ns of insertion against 2.31 to 2.58 ns for the flops (clock report of that run); hold buffers are 2.51% of standard-cell area (run r7).
+     - Sign-off hold slack at both corners and the project's hold-buffer area script, on the first routed layout. Result: func hold passes at every corner in the whole sign-off run of 06:27, with the SRAM clock pins at 2.18 to 2.29 ns of insertion against 2.31 to 2.58 ns for the flops (clock report of that run); hold buffers are 2.51% of standard-cell area (run r7). In release 1.0 hold passes by 0.033 ns in every mode, at u_p1's write-data pins, with hold buffers at 2.54% of cell area.
    * - DR-8
      - The twelve output pads drive the board's 10 pF, above their Liberty capacitance limit (2.1 pF at slow) and default slew limit, so the electrical check fails on every one.
      - serious
