@@ -397,32 +397,133 @@ chip-density: $(GDS_STAMP)
 	  --density_only --density_thr $(ROUTE_CORES) --run_dir $(FLOW_WORK)/density > $(FLOW_WORK)/density.log 2>&1
 	tail -20 $(FLOW_WORK)/density.log
 
+# ECO 1 LAYOUT
+# A functional ECO on release 1.0's routed database. The frozen design's RTL and scripts stay as
+# they are and rebuild that database; the ECO's RTL is the patched copy in $(ECO_SRC) (eco-source),
+# which is synthesized for the sign-off's equivalence checks. The stage edits the netlist of the
+# routed database, places the new cells in place of fillers and routes the touched nets, in a flow
+# variant of its own, which then gives its report, netlist, GDS and parasitics as the release does.
+.PHONY: eco-synth eco-route eco-finish eco-gds eco-extract eco-route-report
+ECO_SRC := $(BUILD)/eco/src
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lofoten_tdfe.v
+ECO_VARIANT := eco1
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/route.mk WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
+  PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES)
+ECO_CHIP_GDS := $(FLOW_WORK)/lofoten_tdfe_$(ECO_VARIANT).gds
+ECO_SPEF_DIR := $(ECO_RESULTS)/corners
+ECO_SPEF := $(ECO_SPEF_DIR)/6_final_CORNER.spef
+
+ECO_SYNTH_HASH := $(call hash_of,$(sort $(wildcard eco/*)) $(SYNTH_INPUTS),$(SYNTH_HASH))
+ECO_ROUTE_HASH := $(call hash_of,flow/eco1.tcl flow/fastroute.tcl,$(FINISH_HASH) $(ECO_SYNTH_HASH))
+ECO_GDS_HASH := $(call hash_of,flow/metal_fill.py,$(ECO_ROUTE_HASH))
+ECO_EXTRACT_HASH := $(call hash_of,flow/route_extract.tcl,$(ECO_ROUTE_HASH))
+ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_HASH)
+ECO_ROUTE_STAMP := $(FLOW_WORK)/stamp.eco_route.$(ECO_ROUTE_HASH)
+ECO_GDS_STAMP := $(FLOW_WORK)/stamp.eco_gds.$(ECO_GDS_HASH)
+ECO_EXTRACT_STAMP := $(FLOW_WORK)/stamp.eco_extract.$(ECO_EXTRACT_HASH)
+
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): | eco-source
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	ls $(abspath $(ECO_SRC))/rtl/*.sv | sort > $(ECO_SYNTH_DIR)/files.f
+	$(call synth_run,$(ECO_SYNTH_DIR),$(LANES),constraints/func.sdc,$(ECO_SYNTH_DIR)/files.f) \
+	  || (tail -30 $(ECO_SYNTH_DIR)/synth.log; false)
+	python3 scripts/count_cells.py $(ECO_SYNTH_NETLIST) > $(ECO_SYNTH_DIR)/cell_count.txt
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
+	touch $@
+
+# The stage starts from release 1.0's routed database and writes the variant's 6_1_fill.odb,
+# which the flow's report and GDS steps then take, with release 1.0's constraints.
+eco-route: $(ECO_ROUTE_STAMP)
+
+$(ECO_ROUTE_STAMP): | $(FINISH_STAMP) $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/stamp.eco_*
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	DB_FILE=$(ROUTE_RESULTS)/6_final.odb OUT_DB_FILE=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
+	  PROJECT_DIR=$(CURDIR) NUM_CORES=$(ROUTE_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+	  $(PNR_EXE) -exit flow/eco1.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/6_0_eco.log; false)
+	grep -E "^(clamped|placed|ECO)|DRT-0199|ANT-0002" $(ECO_LOGS)/6_0_eco.log | tail -8
+	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_MAKE) do-gds
+	python3 scripts/check_scan_chains.py --def $(ECO_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt \
+	  --order-out $(ECO_RESULTS)/chain_order.txt
+	touch $@
+
+eco-gds: $(ECO_GDS_STAMP)
+
+$(ECO_GDS_STAMP): | $(ECO_ROUTE_STAMP)
+	rm -f $(ECO_CHIP_GDS) $(FLOW_WORK)/stamp.eco_gds.*
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK_ROOT=$(PDK_ROOT) \
+	  python3 flow/metal_fill.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
+	  --work $(FLOW_WORK)/gds_$(ECO_VARIANT) --out $(ECO_CHIP_GDS)
+	touch $@
+
+eco-extract: $(ECO_EXTRACT_STAMP)
+
+$(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
+	rm -rf $(ECO_SPEF_DIR) $(FLOW_WORK)/stamp.eco_extract.*
+	mkdir -p $(ECO_SPEF_DIR)
+	DB_FILE=$(ECO_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) SPEF_DIR=$(ECO_SPEF_DIR) \
+	  $(PNR_EXE) -exit flow/route_extract.tcl > $(ECO_LOGS)/6_extract_corners.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/6_extract_corners.log; false)
+	touch $@
+
 # SIGN-OFF
-# The whole chip from a clean checkout to the GDS, the sign-off command on it, and the project's
-# own checks of what the command does not measure. Every check runs, and the target fails unless
-# the verdict is SIGNOFF PASS and every own check passes. Results go to build/signoff/whole.
-.PHONY: signoff own-checks check-utilization check-tm2 check-signal-layers check-scan-shift check-four-state \
-  check-clocks check-hold-area check-rls-recursion
+# Both releases from a clean checkout: release 1.0 to its GDS and the ECO on its database, the
+# sign-off command on each configuration and the project's own checks on each layout and RTL. The
+# two sign-off runs go side by side with the jobs split, since in series they take about four
+# hours. Everything runs before the verdicts are judged, and the target fails unless both are
+# SIGNOFF PASS and every own check passes. Results go to build/signoff/whole and build/signoff/eco1.
+.PHONY: signoff own-checks eco-own-checks check-utilization check-tm2 check-signal-layers check-scan-shift \
+  check-four-state check-clocks check-hold-area check-rls-recursion check-release-database
 SIGNOFF_OUT := $(BUILD)/signoff/whole
-SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
+SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 7
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-utilization check-tm2 check-signal-layers check-scan check-scan-shift check-four-state check-clocks \
-  check-hold-area check-rls-recursion
+OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
+  check-four-state check-clocks check-hold-area check-rls-recursion
+ECO_OWN_CHECKS := eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
+  eco-check-clocks eco-check-hold-area eco-check-rls-recursion
 
-signoff: chip-gds route-report
+signoff: chip-gds route-report eco-gds eco-extract
 	mkdir -p $(BUILD)/signoff
-	-signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/whole.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/whole.status
-	-$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status
-	grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*://'
-	tail -n 1 $(BUILD)/signoff/whole.log | grep -qx "SIGNOFF PASS"
-	test "$$(cat $(BUILD)/signoff/own.status)" = 0
+	rm -f $(BUILD)/signoff/*.status
+	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
+	{ signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; } & \
+	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
+	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/eco_own.status; \
+	wait
+	@echo "release 1.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*:/  /'
+	@echo "ECO 1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/eco_own.log $(BUILD)/signoff/eco1.log | sed 's/^[^:]*:/  /'
+	tail -n 1 $(BUILD)/signoff/whole.log | grep -q "^SIGNOFF PASS" && tail -n 1 $(BUILD)/signoff/eco1.log | grep -q "^SIGNOFF PASS" \
+	  && test "$$(cat $(BUILD)/signoff/own.status)" = 0 && test "$$(cat $(BUILD)/signoff/eco_own.status)" = 0
 
 # $(call own_check,NAME,COMMAND): run one check and print its verdict on a line of its own
 own_check = if $(2); then echo "OWN CHECK PASS $(1)"; else echo "OWN CHECK FAIL $(1)"; false; fi
 
 own-checks: $(OWN_CHECKS)
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+# Release 1.0's database, netlists and chip GDS as its release run built them, byte for byte.
+RELEASE_HASHES := $(CURDIR)/runs/release-1.0.sha256
+
+check-release-database: $(GDS_STAMP)
+	@$(call own_check,release_database,cd $(BUILD) && sha256sum --check --strict $(RELEASE_HASHES))
 
 # Starting utilization by the plan's definition, with the keep-outs, pin sides and layers.
 check-utilization: $(PLACE_STAMP)
@@ -477,6 +578,34 @@ HOLD_AREA_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 
 check-hold-area: $(FINISH_STAMP)
 	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
+
+# ECO 1 OWN CHECKS
+# The layout checks on the ECO's layout, and the RTL checks on the patched copy with its own cases.
+# Starting utilization is a check of the plan's placement, which the ECO does not redo.
+eco-check-tm2: $(ECO_ROUTE_STAMP)
+	@$(call own_check,eco1 tm2_spacing,python3 scripts/check_tm2_spacing.py $(ECO_RESULTS)/6_final.def)
+
+eco-check-signal-layers: $(ECO_ROUTE_STAMP)
+	@$(call own_check,eco1 signal_layers,python3 scripts/check_signal_layers.py $(ECO_RESULTS)/6_final.def)
+
+eco-check-scan: $(ECO_ROUTE_STAMP)
+	@$(call own_check,eco1 scan_chains,python3 scripts/check_scan_chains.py --def $(ECO_RESULTS)/6_final.def \
+	  --chains $(SCAN_DIR)/chains.txt)
+
+eco-check-scan-shift: $(ECO_ROUTE_STAMP)
+	@$(call own_check,eco1 scan_shift,python3 scripts/scan_shift_check.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(ECO_RESULTS)/chain_order.txt --out $(BUILD)/scan_shift/eco1)
+
+eco-check-four-state: | eco-source
+	@$(call own_check,eco1 four_state,scripts/four_state_check.sh \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+
+eco-check-clocks: $(ECO_EXTRACT_STAMP)
+	@$(call own_check,eco1 clock_tree,{ $(call clock_report_run,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),$(ECO_REPORTS)/6_clock.rpt); } \
+	  && python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt)
+
+eco-check-hold-area: $(ECO_ROUTE_STAMP)
+	@$(call own_check,eco1 hold_area,python3 scripts/hold_buffer_area.py --def $(ECO_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
 
 # The own checks must fail on their bad cases, the fill must stop on a die that leaves it nothing,
 # and the corner extraction on a net without wires.
