@@ -524,32 +524,43 @@ check-rls-recursion-case:
 
 # HAND-OFF VIEWS
 # The chip GDS, the routed netlist and its parasitics, the constraints by mode, a LEF abstract and
-# a Liberty model at the slow and the fast corner, in build/handoff.
+# a Liberty model at the slow and the fast corner, in build/handoff. handoff-views writes them from
+# the database and files named below and rebuilds nothing, so that another routed database can be
+# handed off by setting these variables on the command line. The SPEF folder must hold
+# 6_final_slow.spef and 6_final_fast.spef.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(FLOW_WORK)/handoff
+HANDOFF_DB := $(ROUTE_RESULTS)/6_final.odb
+HANDOFF_DEF := $(ROUTE_RESULTS)/6_final.def
+HANDOFF_NETLIST := $(ROUTE_RESULTS)/6_final.v
+HANDOFF_GDS := $(CHIP_GDS)
+HANDOFF_SPEF_DIR := $(ROUTE_SPEF_DIR)
 HANDOFF_THREADS ?= 2
 # The models are written from the functional mode as the sign-off reads it.
 HANDOFF_FUNC_SDC := constraints/func.sdc constraints/scan_inputs.sdc
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
 handoff: $(GDS_STAMP) $(EXTRACT_STAMP)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(CHIP_GDS) $(HANDOFF_DIR)/lofoten_tdfe.gds
-	cp $(ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/lofoten_tdfe.v
-	cp $(ROUTE_SPEF_DIR)/6_final_slow.spef $(HANDOFF_DIR)/lofoten_tdfe_slow.spef
-	cp $(ROUTE_SPEF_DIR)/6_final_fast.spef $(HANDOFF_DIR)/lofoten_tdfe_fast.spef
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/lofoten_tdfe.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/lofoten_tdfe.v
+	cp $(HANDOFF_SPEF_DIR)/6_final_slow.spef $(HANDOFF_DIR)/lofoten_tdfe_slow.spef
+	cp $(HANDOFF_SPEF_DIR)/6_final_fast.spef $(HANDOFF_DIR)/lofoten_tdfe_fast.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/scan_inputs.sdc \
 	  constraints/functional_inputs.sdc $(HANDOFF_DIR)/
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=lef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe.lef \
+	DB_FILE=$(HANDOFF_DB) VIEW=lef OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe.lef \
 	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; false)
 	rm -rf $(HANDOFF_WORK)
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_slow.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
+	DB_FILE=$(HANDOFF_DB) VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
+	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_slow.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/slow.log; false)
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_fast.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
+	DB_FILE=$(HANDOFF_DB) VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
+	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_fast.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/fast.log; false)
 	for corner in slow fast; do \
@@ -586,7 +597,7 @@ handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board
   || (grep -v "^\[INFO" $(3) | tail -20; false))
 # $(call handoff_gds,NETLIST,LOG)
 handoff_gds = ($(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/lofoten_tdfe.gds --netlist $(1) \
-  --def $(ROUTE_RESULTS)/6_final.def > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
+  --def $(HANDOFF_DEF) > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
 # $(call handoff_liberty,LIBERTY,IO_LIB,LOG,OPEN_SUPPLIES)
 handoff_liberty = (python3 scripts/check_handoff_liberty.py --model $(1) --io-lib $(2) --sdc $(HANDOFF_DIR)/func.sdc \
   $(addprefix --open-supply ,$(4)) > $(3) 2>&1 && cat $(3) || (tail -20 $(3); false))
@@ -604,10 +615,14 @@ handoff_sdc = (LEFS="$(HANDOFF_LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_FILE=$(HANDOFF
 # renamed, a netlist with one cell taken out, an exception on a pin that the memory lacks, models
 # with a wrong core supply, with IOVDD not let through as open, with the pad's own load limit on
 # irq and with a scan-in pad timed against core_clk.
-.PHONY: check-handoff-cases
+# handoff-cases reads the views of handoff-views as they stand.
+.PHONY: check-handoff-cases handoff-cases
 HANDOFF_CASES := $(FLOW_WORK)/cases/handoff
 
 check-handoff-cases: handoff
+	$(MAKE) --no-print-directory handoff-cases
+
+handoff-cases:
 	rm -rf $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)
 	sed -f tests/cases/handoff_lef_pin_dropped.sed $(HANDOFF_DIR)/lofoten_tdfe.lef > $(HANDOFF_CASES)/pin_dropped.lef
