@@ -556,19 +556,23 @@ handoff-views:
 	  $(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; false)
 	rm -rf $(HANDOFF_WORK)
 	DB_FILE=$(HANDOFF_DB) VIEW=slow CORNER_LIBS="$(SLOW_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_slow.spef WORK_DIR=$(HANDOFF_WORK)/slow OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_slow.lib \
+	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_slow.spef WORK_DIR=$(HANDOFF_WORK)/slow \
+	  OUT_FILE=$(HANDOFF_WORK)/lofoten_tdfe_slow.raw.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/slow.log; false)
+	$(call handoff_mend,$(HANDOFF_WORK)/lofoten_tdfe_slow.raw.lib,$(SLOW_IO_LIB),constraints/func.sdc,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(HANDOFF_DIR)/mend_slow.log)
 	DB_FILE=$(HANDOFF_DB) VIEW=fast CORNER_LIBS="$(FAST_LIBS)" SDC_FILES="$(HANDOFF_FUNC_SDC)" \
-	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_fast.spef WORK_DIR=$(HANDOFF_WORK)/fast OUT_FILE=$(HANDOFF_DIR)/lofoten_tdfe_fast.lib \
+	  SPEF_FILE=$(HANDOFF_SPEF_DIR)/6_final_fast.spef WORK_DIR=$(HANDOFF_WORK)/fast \
+	  OUT_FILE=$(HANDOFF_WORK)/lofoten_tdfe_fast.raw.lib \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/fast.log; false)
+	$(call handoff_mend,$(HANDOFF_WORK)/lofoten_tdfe_fast.raw.lib,$(FAST_IO_LIB),constraints/func.sdc,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(HANDOFF_DIR)/mend_fast.log)
 	for corner in slow fast; do \
 	  $(call handoff_abstract,$(HANDOFF_DIR)/lofoten_tdfe.lef,$(HANDOFF_DIR)/lofoten_tdfe_$$corner.lib,$(HANDOFF_DIR)/check_$$corner.log) \
 	    || exit 1; \
 	done
-	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(SLOW_IO_LIB),$(HANDOFF_DIR)/check_slow_liberty.log,$(HANDOFF_OPEN_SUPPLIES))
-	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_IO_LIB),$(HANDOFF_DIR)/check_fast_liberty.log,$(HANDOFF_OPEN_SUPPLIES))
+	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(SLOW_IO_LIB),$(HANDOFF_DIR)/check_slow_liberty.log)
+	$(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_IO_LIB),$(HANDOFF_DIR)/check_fast_liberty.log)
 	$(call handoff_arcs,$(HANDOFF_DIR)/lofoten_tdfe_slow.lib,$(SLOW_LIBS),$(HANDOFF_DIR)/check_slow_arcs.log)
 	$(call handoff_arcs,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_LIBS),$(HANDOFF_DIR)/check_fast_arcs.log)
 	$(call handoff_gds,$(HANDOFF_DIR)/lofoten_tdfe.v,$(HANDOFF_DIR)/check_gds.log)
@@ -578,6 +582,17 @@ handoff-views:
 	done
 	ls -l $(HANDOFF_DIR)
 
+# MODEL MENDING
+# The model writer gives every supply the core voltage of its corner, IOVDD too, and every output
+# a max_transition of its own below the slew that the slow pads reach at the board load. None of
+# its commands moves either, so each model is rewritten after it: IOVDD takes the voltage of the
+# corner's I/O Liberty, and each output's max_transition covers the pin's own tables at the
+# set_load of the functional constraints. The script fails if any other line differs. The writer's
+# model stays in the work folder as *.raw.lib.
+# $(call handoff_mend,RAW_LIBERTY,IO_LIB,SDC,LIBERTY,LOG)
+handoff_mend = (python3 scripts/mend_handoff_liberty.py --model $(1) --io-lib $(2) --io-supply IOVDD --sdc $(3) \
+  --out $(4) > $(5) 2>&1 && grep -v "^pin " $(5) || (tail -20 $(5); false))
+
 # HAND-OFF READ-BACK
 # Each view is read back by the tool that would use it, and any warning fails: the LEF abstract with
 # each corner's Liberty model under a board netlist in OpenROAD, the netlist's cells against the
@@ -586,10 +601,6 @@ HANDOFF_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(LEF_FILES) $(KIT_LEF)/bondpad_70x70
 
 SLOW_IO_LIB := $(filter %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
 FAST_IO_LIB := $(filter %/sg13g2_io_fast_1p32V_3p6V_m40C.lib,$(FAST_LIBS))
-# The model writer gives every supply the core voltage of its corner, IOVDD too, and takes no
-# command that changes it. The check reports IOVDD at exactly that value as open and fails on any
-# other difference from the corner's I/O library.
-HANDOFF_OPEN_SUPPLIES := IOVDD
 
 # $(call handoff_abstract,LEF,LIBERTY,LOG)
 handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board.v \
@@ -598,9 +609,9 @@ handoff_abstract = (LEF_FILE=$(1) LIB_FILE=$(2) BOARD_FILE=scripts/handoff_board
 # $(call handoff_gds,NETLIST,LOG)
 handoff_gds = ($(PYTHON_EXE) scripts/check_handoff_gds.py --gds $(HANDOFF_DIR)/lofoten_tdfe.gds --netlist $(1) \
   --def $(HANDOFF_DEF) > $(2) 2>&1 && cat $(2) || (tail -20 $(2); false))
-# $(call handoff_liberty,LIBERTY,IO_LIB,LOG,OPEN_SUPPLIES)
+# $(call handoff_liberty,LIBERTY,IO_LIB,LOG)
 handoff_liberty = (python3 scripts/check_handoff_liberty.py --model $(1) --io-lib $(2) --sdc $(HANDOFF_DIR)/func.sdc \
-  $(addprefix --open-supply ,$(4)) > $(3) 2>&1 && cat $(3) || (tail -20 $(3); false))
+  > $(3) 2>&1 && cat $(3) || (tail -20 $(3); false))
 # $(call handoff_arcs,LIBERTY,LIBS,LOG)
 handoff_arcs = (LEFS="$(HANDOFF_LEFS)" LIBS="$(2)" NETLIST_FILE=$(HANDOFF_DIR)/lofoten_tdfe.v \
   MODE_SDCS="$(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FUNC_SDC)))" LIB_FILE=$(1) \
@@ -613,8 +624,9 @@ handoff_sdc = (LEFS="$(HANDOFF_LEFS)" LIBS="$(SLOW_LIBS)" NETLIST_FILE=$(HANDOFF
 
 # Each read-back must fail on its bad input: a LEF without a pin, a Liberty model with a pin
 # renamed, a netlist with one cell taken out, an exception on a pin that the memory lacks, models
-# with a wrong core supply, with IOVDD not let through as open, with the pad's own load limit on
-# irq and with a scan-in pad timed against core_clk.
+# with a wrong core supply, with IOVDD at the core voltage as the model writer leaves it, with the
+# pad's own load limit on irq, with the writer's max_transition on irq and with a scan-in pad timed
+# against core_clk. The mending must stop on a board load beyond the model's tables.
 # handoff-cases reads the views of handoff-views as they stand.
 .PHONY: check-handoff-cases handoff-cases
 HANDOFF_CASES := $(FLOW_WORK)/cases/handoff
@@ -637,13 +649,19 @@ handoff-cases:
 	! $(call handoff_sdc,$(HANDOFF_DIR)/func.sdc,tests/cases/handoff_missing_pin.sdc,$(HANDOFF_CASES)/sdc.log)
 	grep "STA-0363.*u_energy.u_sram/B_ADDR" $(HANDOFF_CASES)/sdc.log
 	sed -f tests/cases/handoff_lib_supply_wrong.sed $(HANDOFF_DIR)/lofoten_tdfe_slow.lib > $(HANDOFF_CASES)/supply_wrong.lib
-	! $(call handoff_liberty,$(HANDOFF_CASES)/supply_wrong.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/supply.log,$(HANDOFF_OPEN_SUPPLIES))
+	! $(call handoff_liberty,$(HANDOFF_CASES)/supply_wrong.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/supply.log)
 	grep "^supply VDD 1.20 V in the model, 1.08 V at the corner" $(HANDOFF_CASES)/supply.log
-	! $(call handoff_liberty,$(HANDOFF_DIR)/lofoten_tdfe_fast.lib,$(FAST_IO_LIB),$(HANDOFF_CASES)/iovdd.log,)
+	! $(call handoff_liberty,$(HANDOFF_WORK)/lofoten_tdfe_fast.raw.lib,$(FAST_IO_LIB),$(HANDOFF_CASES)/iovdd.log)
 	grep "^supply IOVDD 1.32 V in the model, 3.60 V at the corner" $(HANDOFF_CASES)/iovdd.log
 	sed -f tests/cases/handoff_lib_pad_limit.sed $(HANDOFF_DIR)/lofoten_tdfe_slow.lib > $(HANDOFF_CASES)/pad_limit.lib
-	! $(call handoff_liberty,$(HANDOFF_CASES)/pad_limit.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/limit.log,$(HANDOFF_OPEN_SUPPLIES))
+	! $(call handoff_liberty,$(HANDOFF_CASES)/pad_limit.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/limit.log)
 	grep "^pin irq max_capacitance 2.09528 pF, below the board load of 10 pF" $(HANDOFF_CASES)/limit.log
+	sed -f tests/cases/handoff_lib_slew_limit.sed $(HANDOFF_DIR)/lofoten_tdfe_slow.lib > $(HANDOFF_CASES)/slew_limit.lib
+	! $(call handoff_liberty,$(HANDOFF_CASES)/slew_limit.lib,$(SLOW_IO_LIB),$(HANDOFF_CASES)/slew.log)
+	grep "^pin irq max_transition 2.5074 ns, below its transition of [0-9.]* ns at the board load of 10 pF" \
+	  $(HANDOFF_CASES)/slew.log
+	! $(call handoff_mend,$(HANDOFF_WORK)/lofoten_tdfe_slow.raw.lib,$(SLOW_IO_LIB),tests/cases/handoff_load_beyond.sdc,$(HANDOFF_CASES)/beyond.lib,$(HANDOFF_CASES)/mend.log)
+	grep "^MEND FAIL: pin irq rise_transition .* not the board load of 20 pF" $(HANDOFF_CASES)/mend.log
 	sed -f tests/cases/handoff_lib_scan_arc.sed $(HANDOFF_DIR)/lofoten_tdfe_fast.lib > $(HANDOFF_CASES)/scan_arc.lib
 	! $(call handoff_arcs,$(HANDOFF_CASES)/scan_arc.lib,$(FAST_LIBS),$(HANDOFF_CASES)/arcs.log)
 	grep "^arc llr_in_data\[0\] setup on core_clk: the sign-off excludes or bounds it, the model times it" $(HANDOFF_CASES)/arcs.log

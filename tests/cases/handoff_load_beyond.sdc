@@ -1,0 +1,1 @@
+set_load 20.0 [all_outputs]
