@@ -238,7 +238,9 @@ The register order of each chain is written by the routing flow to build/flow/sc
 Hand-off views
 --------------
 
-``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed.
+``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
+
+``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +260,7 @@ Hand-off views
    * - lofoten_tdfe_slow.lib
      - timing model of the functional mode: setup and hold at the inputs, clock-to-output at the outputs, clock pins with their limits
      - slow corner (cells and SRAMs at 1.08 V and 125 C, pads at 3.0 V), the slow corner's parasitics
-     - ``write_timing_model`` with propagated clocks after reading the functional mode's constraints (func.sdc and scan_inputs.sdc) and the slow SPEF below, with only that corner's libraries loaded (flow/handoff.tcl)
+     - ``write_timing_model`` with propagated clocks after reading the functional mode's constraints (func.sdc and scan_inputs.sdc) and the slow SPEF below, with only that corner's libraries loaded (flow/handoff.tcl), then mended in IOVDD and the outputs' max_transition
    * - lofoten_tdfe_fast.lib
      - as the slow model
      - fast corner (cells at 1.32 V and -40 C, SRAMs at -55 C, pads at 3.6 V), the fast corner's parasitics
@@ -282,14 +284,39 @@ The model writer leaves out every exception given with ``-to`` or ``-through``. 
 
 The output pads drive the board's 10 pF, which lies inside their delay tables but above their own Liberty limits (2.1 pF at the slow corner, 6.5 pF at the fast one). The sign-off holds the pad pins to the constraints' limits instead, so the model session reads a copy of the kit's I/O Liberty, written to build/flow/handoff at run time, in which the output pad's pin carries 12 pF and 5 ns. Every output of both models has a max_capacitance of 12 pF.
 
-Two faults stay in the models, because no command of the model writer changes them:
+The model writer leaves two faults in each model, which none of its commands changes. It gives every supply the voltage of the first library's operating conditions, so IOVDD gets the core voltage (1.08 V in the slow model, 1.32 V in the fast one). Neither ``set_voltage``, ``set_operating_conditions``, ``set_pvt``, a power domain nor the order of the libraries moved it. It also gives every output a max_transition of 2.5074 ns of its own, which neither the pad's limit nor the constraints' 5 ns moves, and which lies below the slew that the slow model's own tables reach at the board's 10 pF.
 
-- Both models map IOVDD to the core voltage (1.08 V in the slow model, 1.32 V in the fast one), not to the 3.0 V and 3.6 V of the kit's I/O Liberty at those corners. The writer gives every supply the voltage of the first library's operating conditions. Neither ``set_voltage``, ``set_operating_conditions``, ``set_pvt``, a power domain nor the order of the libraries moved it. The pad delays in the tables are the pads' own at 3.0 V and 3.6 V, but a tool that reads supply voltages from the model gets IOVDD wrong, and the integrator must give it 3.0 V and 3.6 V.
-- The outputs carry a max_transition of 2.51 ns, a figure of the writer's own that neither the pad's limit nor the constraints' 5 ns moves. At 10 pF the slow model's outputs reach 2.96 ns, so a tool that checks slew at the outputs flags them at the slow corner. The fast model's outputs reach 1.36 ns.
+``make handoff`` therefore mends each model right after the writer, with scripts/mend_handoff_liberty.py:
 
-The written Liberty is not edited after the writer.
+- IOVDD takes the voltage of the corner's I/O Liberty (sg13g2_io_slow_1p08V_3p0V_125C and sg13g2_io_fast_1p32V_3p6V_m40C), which the script reads from that library. The models have no operating conditions, and their pg_pins name the voltage without giving a value, so the voltage_map line is the only one that changes.
+- An output whose max_transition is below the worst transition of its own rise and fall transition tables at the set_load of func.sdc gets that transition, rounded up to the next 10 ps. Each table is interpolated linearly along its load axis, and the worst of its input transitions is taken. An output whose max_capacitance is below the board load would get the board load, which neither model needs.
 
-The read-back of ``make handoff`` holds every supply of each model against the voltage map of the corner's I/O Liberty and fails on any difference, except IOVDD at exactly the core voltage, which it reports as open. It fails on any output whose max_capacitance is below the board load of the functional constraints. It reads the routed netlist under func.sdc and scan_inputs.sdc, and fails on a setup or hold arc that these exclude or bound, and on a port and clock that they time without an arc in the model. It compares which arcs exist, not their values, so an arc that the sign-off times on one path and bounds on another takes the worse of both in the model.
+The script fails if a table does not reach the board load, and if any line other than these differs from the writer's model. The writer's model is kept in the work folder (build/flow/handoff/lofoten_tdfe_slow.raw.lib and lofoten_tdfe_fast.raw.lib), and the hand-off folder holds only the mended one. We ran ``make handoff-views`` and then ``make handoff-cases`` at 18:13, with the HANDOFF variables naming release 1.0's routed database, DEF, netlist, chip GDS and corner SPEF. The models that the writer produced in that run are byte for byte those of the 14:41 hand-off, and every read-back passed on the mended models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - IOVDD, written and mended
+     - max_transition, written and mended
+     - worst transition at 10 pF
+     - lines changed
+   * - slow
+     - 1.08 V, 3.00 V
+     - 2.5074 ns, 2.82 ns on all 12 outputs
+     - 2.8118 ns (llr_out_data[1])
+     - 13
+   * - fast
+     - 1.32 V, 3.60 V
+     - 2.5074 ns, kept
+     - 1.2979 ns
+     - 1
+
+The mended limit covers the board's 10 pF with less than 10 ps to spare at the slow corner. An output loaded beyond 10 pF, even within the 12 pF of max_capacitance, exceeds it (the slow tables give 3.32 ns at their 12 pF point), so a slew check at the outputs flags such a board.
+
+The read-back of the Liberty models holds every supply, IOVDD included, against the voltage map of the corner's I/O Liberty and fails on any difference. It fails on any output whose max_capacitance is below the board load of the functional constraints, and on any output whose max_transition is below the worst transition of its tables at that load, which the read-back works out for itself. A further read-back reads the routed netlist under func.sdc and scan_inputs.sdc, and fails on a setup or hold arc that these exclude or bound, and on a port and clock that they time without an arc in the model. It compares which arcs exist, not their values, so an arc that the sign-off times on one path and bounds on another takes the worse of both in the model.
+
+``make check-handoff-cases`` shows each read-back failing on a bad input. For the models these are a wrong VDD, the writer's own fast model with IOVDD at 1.32 V, irq with the pad's own max_capacitance of 2.09528 pF, irq with the writer's max_transition of 2.5074 ns, and a scan-in pad timed against core_clk. The mending must also stop on a board load of 20 pF, beyond the tables' 15 pF. The check on lines other than the mended ones has no bad case, because it guards the script's own edits.
 
 What stays open
 ---------------
@@ -307,4 +334,4 @@ The release run also left these unchecked:
 - the 684 Pad.fR markers where a bond pad meets its I/O cell, which the sign-off counts as inside black boxes
 - the sign-off's clock skew figure of 0.77 ns against the project's own 0.20 ns, by definitions not yet reconciled
 
-For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The hand-off models' IOVDD voltage and output slew limit are listed under Hand-off views.
+For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The Liberty models handed over at 14:41 still carry the writer's IOVDD and max_transition, and a hand-off of release 1.0 with the mended models must be made again, as described under Hand-off views.

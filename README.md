@@ -61,7 +61,7 @@ Hand-over
 | SPI register map | the interface document, section Registers |
 | integration notes | doc/integration.rst |
 
-Two faults stay in the Liberty models, because no command of the model writer changes them: IOVDD is given the core voltage (1.08 V slow, 1.32 V fast) instead of the I/O supply, and the outputs' max_transition of 2.51 ns lies below what the slow model's outputs reach at the board's 10 pF. The integration notes, section Hand-off views, give the details and what each read-back checks.
+The model writer leaves two faults in the Liberty models that none of its commands changes: IOVDD gets the core voltage (1.08 V slow, 1.32 V fast) instead of the I/O supply, and the outputs get a max_transition of 2.5074 ns, below the 2.81 ns that the slow model's own tables reach at the board's 10 pF. `make handoff` now mends both right after the writer (scripts/mend_handoff_liberty.py) and reads the mended models back. A run of `make handoff-views` and `make handoff-cases` on release 1.0's routed database, at 18:13, gave IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs (the fast ones keep 2.5074 ns against 1.30 ns at 10 pF), with every read-back passing and every bad case failing. The models handed over at 14:41 are still the writer's own. The integration notes, section Hand-off views, give the details and what each read-back checks.
 
 Documents
 ---------
@@ -101,6 +101,7 @@ It rebuilds the chip from synthesis to the GDS with seal ring and fill, runs `si
 | `make chip-gds` | scan stitching, clock trees with the mode repairs, routing and the GDS with seal ring and fill |
 | `make route-report` | slack in every mode at the slow and the fast corner on the routed layout, with parasitics extracted for each corner, and the clock report |
 | `make handoff` | the hand-off views, each read back |
+| `make handoff-views`, `make handoff-cases` | the same views and their bad cases without rebuilding anything, from the routed database and files named by HANDOFF_DB, HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS and HANDOFF_SPEF_DIR, into HANDOFF_DIR |
 | `make bond-map` | doc/bond_map.rst from the routed layout, checked against the interface document's pin table |
 | `make picture`, `make route-picture` | doc/layout_placed.png and doc/layout.png |
 | `make congestion-picture` | build/congestion.png, the global route's over-full gcells on the placement |
