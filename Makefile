@@ -483,7 +483,7 @@ $(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
 # two sign-off runs go side by side with the jobs split, since in series they take about four
 # hours. Everything runs before the verdicts are judged, and the target fails unless both are
 # SIGNOFF PASS and every own check passes. Results go to build/signoff/whole and build/signoff/eco1.
-.PHONY: signoff own-checks eco-own-checks check-utilization check-tm2 check-signal-layers check-scan-shift \
+.PHONY: signoff own-checks eco-own-checks eco-check-same-pins eco-check-same-tree check-utilization check-tm2 check-signal-layers check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion check-release-database
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
@@ -494,7 +494,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion
 ECO_OWN_CHECKS := eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
-  eco-check-clocks eco-check-hold-area eco-check-rls-recursion
+  eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree
 
 signoff: chip-gds route-report eco-gds eco-extract
 	mkdir -p $(BUILD)/signoff
@@ -606,6 +606,37 @@ eco-check-clocks: $(ECO_EXTRACT_STAMP)
 
 eco-check-hold-area: $(ECO_ROUTE_STAMP)
 	@$(call own_check,eco1 hold_area,python3 scripts/hold_buffer_area.py --def $(ECO_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
+
+# The ECO's bond map and clock tree against release 1.0's: the same pins in the same places, and
+# the same insertion and skew in every group, mode and corner. The tree comparison takes release
+# 1.0's report from check-clocks, which make signoff runs first.
+ECO_COMPARE_DIR := $(BUILD)/eco/compare
+
+eco-check-same-pins: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
+	@mkdir -p $(ECO_COMPARE_DIR)
+	@$(call own_check,eco1 same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
+	  --pins doc/interface.rst --out $(ECO_COMPARE_DIR)/bond_map_release.rst \
+	  && python3 scripts/bond_map.py --def $(ECO_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
+	    --out $(ECO_COMPARE_DIR)/bond_map_eco1.rst \
+	  && grep '^   [0-9]' $(ECO_COMPARE_DIR)/bond_map_release.rst > $(ECO_COMPARE_DIR)/pins_release.txt \
+	  && grep '^   [0-9]' $(ECO_COMPARE_DIR)/bond_map_eco1.rst > $(ECO_COMPARE_DIR)/pins_eco1.txt \
+	  && test "$$(wc -l < $(ECO_COMPARE_DIR)/pins_eco1.txt)" = 56 \
+	  && diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_eco1.txt)
+
+eco-check-same-tree: eco-check-clocks
+	@mkdir -p $(ECO_COMPARE_DIR)
+	@$(call own_check,eco1 same_tree,{ python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt \
+	    > $(ECO_COMPARE_DIR)/clock_release.txt; python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt \
+	    > $(ECO_COMPARE_DIR)/clock_eco1.txt; } \
+	  && test "$$(grep -c ' pass$$' $(ECO_COMPARE_DIR)/clock_eco1.txt)" -gt 100 \
+	  && diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
+
+# The hand-off views of release 1.1 from the ECO's database, each read back, in build/handoff_eco1.
+.PHONY: eco-handoff
+eco-handoff: $(ECO_GDS_STAMP) $(ECO_EXTRACT_STAMP)
+	$(MAKE) --no-print-directory handoff-views handoff-cases HANDOFF_DIR=$(BUILD)/handoff_eco1 \
+	  HANDOFF_WORK=$(FLOW_WORK)/handoff_eco1 HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+	  HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_GDS=$(ECO_CHIP_GDS) HANDOFF_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # The own checks must fail on their bad cases, the fill must stop on a die that leaves it nothing,
 # and the corner extraction on a net without wires.
