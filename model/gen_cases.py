@@ -196,9 +196,16 @@ pass.
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases.")
     parser.add_argument("--output", type=Path, default=CASES_DIR)
+    parser.add_argument("--symmetric-extrinsic", action="store_true",
+                        help="saturate extrinsic LLRs to -127..127 (revision 1.1)")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     arguments = parser.parse_args()
-    selected = [case for case in CASES if not arguments.cases or case.name in arguments.cases]
+    model.SYMMETRIC_EXTRINSIC = arguments.symmetric_extrinsic
+    known = {case.name: case for case in CASES}
+    unknown = [name for name in arguments.cases if name not in known]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    selected = [known[name] for name in arguments.cases] if arguments.cases else CASES
     arguments.output.mkdir(parents=True, exist_ok=True)
     for case in selected:
         write_case(case, arguments.output / case.name)

@@ -12,6 +12,10 @@ DELAYS = 64
 SNAPSHOTS = SYMBOLS // 64
 PILOT_LLR = 127
 
+# Revision 1.1 saturates extrinsic LLRs to -127..127, since the board's decoder
+# reads -128 as an erasure. Release 1.0 lets -128 through.
+SYMMETRIC_EXTRINSIC = False
+
 
 # NUMBER RULES
 
@@ -48,6 +52,12 @@ def sat8(value):
 
 def sat16(value):
     return sat(value, 16)
+
+
+def extrinsic_llr(wide):
+    if SYMMETRIC_EXTRINSIC:
+        return min(max(wide, -127), 127)
+    return sat8(wide)
 
 
 def reciprocal(mant):
@@ -278,6 +288,7 @@ class Tracker:
 @dataclass
 class PassResult:
     extrinsic: np.ndarray
+    extrinsic_wide: np.ndarray
     delays: np.ndarray
     main: list
     snapshots: np.ndarray
@@ -297,6 +308,7 @@ def run_pass(config, sample_i, sample_q, apriori, first, energy_before,
     sums_i = np.zeros((CHANNELS, DELAYS), dtype=np.int64)
     sums_q = np.zeros((CHANNELS, DELAYS), dtype=np.int64)
     extrinsic = np.zeros(2 * SYMBOLS, dtype=np.int64)
+    extrinsic_wide = np.zeros(2 * SYMBOLS, dtype=np.int64)
     snapshots = np.zeros((SNAPSHOTS, CHANNELS, TAPS, 2), dtype=np.int64)
     regressors = [np.zeros((SYMBOLS, TAPS), dtype=complex) for _ in range(CHANNELS)]
     taps = [np.zeros((SYMBOLS, TAPS), dtype=complex) for _ in range(CHANNELS)]
@@ -323,8 +335,12 @@ def run_pass(config, sample_i, sample_q, apriori, first, energy_before,
             main_q = int(trackers[c].h_q[trackers[c].main])
             u_i += main_i * z[c][0] - main_q * z[c][1]
             u_q += main_i * z[c][1] + main_q * z[c][0]
-        llr_i = sat8(rshr(sat16(rshr(u_i, config.shift)) * config.gain, 6))
-        llr_q = sat8(rshr(sat16(rshr(u_q, config.shift)) * config.gain, 6))
+        wide_i = rshr(sat16(rshr(u_i, config.shift)) * config.gain, 6)
+        wide_q = rshr(sat16(rshr(u_q, config.shift)) * config.gain, 6)
+        llr_i = extrinsic_llr(wide_i)
+        llr_q = extrinsic_llr(wide_q)
+        extrinsic_wide[2 * n] = wide_i
+        extrinsic_wide[2 * n + 1] = wide_q
         extrinsic[2 * n] = llr_i
         extrinsic[2 * n + 1] = llr_q
 
@@ -373,7 +389,7 @@ def run_pass(config, sample_i, sample_q, apriori, first, energy_before,
                 snapshots[n // 64, c, :, 1] = trackers[c].h_q
 
     energy = sums_i * sums_i + sums_q * sums_q
-    return PassResult(extrinsic=extrinsic, delays=delays,
+    return PassResult(extrinsic=extrinsic, extrinsic_wide=extrinsic_wide, delays=delays,
                       main=[tracker.main for tracker in trackers],
                       snapshots=snapshots, sums_i=sums_i, sums_q=sums_q, energy=energy,
                       regressors=regressors if record else None,
@@ -443,7 +459,11 @@ def main():
     parser.add_argument("case", help="case directory, for example tests/cases/block_a")
     parser.add_argument("--trace", nargs=3, type=int, metavar=("PASS", "SYMBOL", "CHANNEL"),
                         help="print the datapath values of one symbol step")
+    parser.add_argument("--symmetric-extrinsic", action="store_true",
+                        help="saturate extrinsic LLRs to -127..127 (revision 1.1)")
     arguments = parser.parse_args()
+    global SYMMETRIC_EXTRINSIC
+    SYMMETRIC_EXTRINSIC = arguments.symmetric_extrinsic
     config, sample_i, sample_q, apriori, pilots = read_case(arguments.case)
     trace = tuple(arguments.trace) if arguments.trace else None
     results, _ = run_block(config, sample_i, sample_q, apriori, pilots, trace)
