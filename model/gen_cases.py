@@ -21,12 +21,19 @@ class Case:
     passes: int
     snr_db: float = 6.0
     config: dict = field(default_factory=dict)
+    edges: bool = False
 
 
 CASES = [
     Case("block_a", seed=1001, passes=4),
     Case("block_b", seed=2002, passes=4),
     Case("block_p1", seed=3003, passes=1),
+]
+
+# Only written when named. Seed 4029 was searched for a pass 1 that holds every
+# edge class of the extrinsic clamp.
+ECO_CASES = [
+    Case("block_clamp", seed=4029, passes=1, edges=True),
 ]
 
 REGISTER_DEFAULTS = dict(cursor=8, window=8, forget=6, pinit=-4, shift=20, gain=64)
@@ -106,9 +113,32 @@ def write_hex(path, values, digits):
     path.write_text(text)
 
 
+# CLAMP EDGES
+
+EDGE_CLASSES = [
+    ("-127", lambda wide: wide == -127),
+    ("-128", lambda wide: wide == -128),
+    ("below -128", lambda wide: wide < -128),
+    ("+127", lambda wide: wide == 127),
+    ("above +127", lambda wide: wide > 127),
+]
+
+
+def edge_counts(results):
+    wide = np.concatenate([result.extrinsic_wide for result in results])
+    return {name: int(np.sum(test(wide))) for name, test in EDGE_CLASSES}
+
+
 def write_case(case, directory):
     config, bits, pilots, sample_i, sample_q, apriori, _ = make_block(case)
     results, aprioris = model.run_block(config, sample_i, sample_q, apriori, pilots)
+    if case.edges:
+        counts = edge_counts(results)
+        print(f"{case.name} extrinsic LLRs before the clamp: "
+              + ", ".join(f"{name} {count}" for name, count in counts.items()))
+        missing = [name for name, count in counts.items() if count == 0]
+        if missing:
+            raise ValueError(f"{case.name} has no extrinsic LLR at {', '.join(missing)}")
     directory.mkdir(parents=True, exist_ok=True)
     for old in directory.glob("*"):
         old.unlink()
@@ -198,10 +228,11 @@ def main():
     parser.add_argument("--output", type=Path, default=CASES_DIR)
     parser.add_argument("--symmetric-extrinsic", action="store_true",
                         help="saturate extrinsic LLRs to -127..127 (revision 1.1)")
-    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("cases", nargs="*",
+                        help="case names (default: every case but " + ", ".join(c.name for c in ECO_CASES) + ")")
     arguments = parser.parse_args()
     model.SYMMETRIC_EXTRINSIC = arguments.symmetric_extrinsic
-    known = {case.name: case for case in CASES}
+    known = {case.name: case for case in CASES + ECO_CASES}
     unknown = [name for name in arguments.cases if name not in known]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
