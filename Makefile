@@ -632,3 +632,31 @@ check-handoff-cases: handoff
 	sed -f tests/cases/handoff_lib_scan_arc.sed $(HANDOFF_DIR)/lofoten_tdfe_fast.lib > $(HANDOFF_CASES)/scan_arc.lib
 	! $(call handoff_arcs,$(HANDOFF_CASES)/scan_arc.lib,$(FAST_LIBS),$(HANDOFF_CASES)/arcs.log)
 	grep "^arc llr_in_data\[0\] setup on core_clk: the sign-off excludes or bounds it, the model times it" $(HANDOFF_CASES)/arcs.log
+
+# ECO 1 SOURCE
+# The frozen sources stay as they are. The ECO's RTL, bench and cases are a copy in build/eco/src
+# with every eco/*.patch applied in name order and the cases regenerated with symmetric extrinsic
+# LLRs. The copy's design.json names the copy's files and gives every bench run the copy's cases.
+.PHONY: eco-source eco-model-test
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CASES := block_a block_b block_p1 block_clamp
+ECO_INPUTS := $(shell find rtl tb model tests/cases eco -type f -not -path '*/__pycache__/*' | LC_ALL=C sort) \
+  design.json scripts/eco_source.py
+ECO_SOURCE_STAMP := $(ECO_DIR)/stamp.source.$(call hash_of,$(ECO_INPUTS),$(ECO_INPUTS) $(ECO_CASES))
+
+eco-source: $(ECO_SOURCE_STAMP)
+
+$(ECO_SOURCE_STAMP):
+	rm -f $(ECO_DIR)/stamp.source.*
+	python3 scripts/eco_source.py --out $(ECO_SRC) --jobs 4 $(ECO_CASES)
+	touch $@
+
+# The copy's model tests in revision 1.1 mode against the copy's cases, which must fail on
+# release 1.0's cases.
+eco-model-test: $(ECO_SOURCE_STAMP)
+	python3 $(ECO_SRC)/model/test_symmetric_extrinsic.py --cases $(ECO_SRC)/tests/cases --release-cases tests/cases
+	! python3 $(ECO_SRC)/model/test_symmetric_extrinsic.py --cases tests/cases --only test_symmetric_never_sends_minus_128 \
+	  > $(ECO_DIR)/model_test_release.log 2>&1
+	grep "^FAIL test_symmetric_never_sends_minus_128" $(ECO_DIR)/model_test_release.log
