@@ -157,6 +157,8 @@ With CTRL.ENABLE set, the chip goes through these steps for each block:
 
 IRQ_STATUS.PASS is set at the end of each pass, when its last LLR has been written to the output FIFO. llr_in_ready is high only in steps 2 and 4, and drops after the 1,024th LLR of the step has been taken, or earlier while the input FIFO is full. An LLR offered at any other time is not taken and has no effect.
 
+LLRs on both ports are 8-bit two's complement. In revision 1.1 the extrinsic LLRs lie in -127 to +127, symmetric about 0, and -128 (0x80) is never sent, because the board's decoder reads it as an erasure. Release 1.0 sends extrinsic LLRs in -128 to +127.
+
 The output port may stall for any number of cycles. While the output FIFO (16 LLRs) is full the equalizer waits, so no LLR is lost or sent twice. The decoder should collect all 1,024 LLRs of a pass before it offers the next pass's a-priori LLRs, since the chip does not take them earlier.
 
 Sample port

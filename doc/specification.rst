@@ -103,7 +103,7 @@ For symbol n = 0 to 511 the chip does the following. The regressor x_c of channe
    - S_c = sum over j != jm of conj(h_j) * x_j
    - z_c = sat16(y_c[n] - rshr(S_c, 6))
 
-2. Combining: U = sum over c of h_c,jm * z_c. The two extrinsic LLRs are, for u = UI then u = UQ, sat8(rshr(sat16(rshr(u, SHIFT)) * GAIN, 6)).
+2. Combining: U = sum over c of h_c,jm * z_c. For u = UI then u = UQ, w = rshr(sat16(rshr(u, SHIFT)) * GAIN, 6), and the two extrinsic LLRs are w clamped to [-127, 127] in revision 1.1. The range is symmetric and -128 (0x80) is never sent, because the board's decoder reads it as an erasure. Release 1.0 sends sat8(w), in [-128, 127].
 3. Main symbol. In pass 1, x_main is the soft mean of S[n] if its variance is 0, and otherwise the decision (64 if UI >= 0 else -64, 64 if UQ >= 0 else -64). S[n] is then written as {x_main, v = 0}. In later passes x_main is the soft mean of S[n]. In every channel's regressor the main entry becomes x_main.
 4. For each channel, in order 0 to 3:
 
