@@ -404,7 +404,6 @@ chip-density: $(GDS_STAMP)
 # routed database, places the new cells in place of fillers and routes the touched nets, in a flow
 # variant of its own, which then gives its report, netlist, GDS and parasitics as the release does.
 .PHONY: eco-synth eco-route eco-finish eco-gds eco-extract eco-route-report
-ECO_SRC := $(BUILD)/eco/src
 ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lofoten_tdfe.v
 ECO_VARIANT := eco1
