@@ -194,9 +194,15 @@ picture: $(PLACE_STAMP)
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
 	cp $(BUILD)/layout.png doc/layout_placed.png
 
+# The ECO configuration's lock and design checks, the copy's model tests and the patched bench's
+# directed case, which must fail on release 1.0's RTL.
+.PHONY: eco-ci
+eco-ci: eco-source eco-model-test check-eco-clamp-case
+	signoff run signoff/lofoten_tdfe_eco1.toml --only lock,design --out $(BUILD)/signoff/eco_lock
+
 # CONTINUOUS INTEGRATION
 # Each step stops the run on its first failure.
-ci: versions model-test bench place check-floorplan check-floorplan-case check-flow-cases place-repair timing equiv equiv-placed early
+ci: versions model-test bench eco-ci place check-floorplan check-floorplan-case check-flow-cases place-repair timing equiv equiv-placed early
 
 # ROUTING FLOW
 # Scan chains, clock tree, routing and the GDS run in a flow variant of their own, from the
@@ -483,7 +489,8 @@ $(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
 # hours. Everything runs before the verdicts are judged, and the target fails unless both are
 # SIGNOFF PASS and every own check passes. Results go to build/signoff/whole and build/signoff/eco1.
 .PHONY: signoff own-checks eco-own-checks eco-check-same-pins eco-check-same-tree check-utilization check-tm2 check-signal-layers check-scan-shift \
-  check-four-state check-clocks check-hold-area check-rls-recursion check-release-database
+  check-four-state check-clocks check-hold-area check-rls-recursion check-release-database \
+  eco-check-rls-recursion
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
 SIGNOFF_JOBS ?= 7
@@ -599,6 +606,15 @@ eco-check-four-state: | eco-source
 	@$(call own_check,eco1 four_state,scripts/four_state_check.sh \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
+# The patched bench's own runs on the patched RTL with the copy's cases, carrying the RLS
+# recursion checker as check-rls-recursion does.
+ECO_BENCH_DIR := $(BUILD)/eco/tb
+
+eco-check-rls-recursion: | eco-source
+	@$(call own_check,eco1 rls_recursion,$(MAKE) --no-print-directory -f tb/Makefile verilator \
+	  DESIGN_JSON=$(ECO_SRC)/design.json TB_DIR=$(ECO_SRC)/tb CASES=$(ECO_SRC)/tests/cases BENCH_DIR=$(ECO_BENCH_DIR) \
+	  && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(ECO_BENCH_DIR)/workload.log)
+
 eco-check-clocks: $(ECO_EXTRACT_STAMP)
 	@$(call own_check,eco1 clock_tree,{ $(call clock_report_run,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),$(ECO_REPORTS)/6_clock.rpt); } \
 	  && python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt)
@@ -630,6 +646,14 @@ eco-check-same-tree: eco-check-clocks
 	  && test "$$(grep -c ' pass$$' $(ECO_COMPARE_DIR)/clock_eco1.txt)" -gt 100 \
 	  && diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
 
+# The comparisons must fail on a pin moved by one micron and on one group's insertion changed.
+.PHONY: eco-check-own-cases
+eco-check-own-cases: eco-check-same-pins eco-check-same-tree
+	sed '1s/[0-9]\.000$$/9.999/' $(ECO_COMPARE_DIR)/pins_eco1.txt > $(ECO_COMPARE_DIR)/pins_bad.txt
+	! diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_bad.txt
+	sed '0,/ pass$$/s/ [0-9]\.[0-9]* / 9.999 /' $(ECO_COMPARE_DIR)/clock_eco1.txt > $(ECO_COMPARE_DIR)/clock_bad.txt
+	! diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_bad.txt
+
 # The hand-off views of release 1.1 from the ECO's database, each read back, in build/handoff_eco1.
 .PHONY: eco-handoff
 eco-handoff: $(ECO_GDS_STAMP) $(ECO_EXTRACT_STAMP)
@@ -654,6 +678,7 @@ check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	  python3 flow/metal_fill.py --gds $(ROUTE_RESULTS)/6_final.gds --def tests/cases/fill_wrong_die.def \
 	  --work $(FLOW_WORK)/cases/fill --out $(FLOW_WORK)/cases/fill/chip.gds
 	scripts/four_state_check.sh --case
+	! (cd $(BUILD) && sha256sum --check --strict $(CURDIR)/tests/cases/release_database_bad.sha256)
 	! python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
 	  --pins tests/cases/bond_map_swapped.rst --out $(FLOW_WORK)/cases/bond_map.rst
 	! python3 scripts/bond_map.py --def tests/cases/bond_map_cut.def $(BOND_MAP_LEFS) \
