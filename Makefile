@@ -437,7 +437,7 @@ eco-synth: $(ECO_SYNTH_STAMP)
 $(ECO_SYNTH_STAMP): | eco-source
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
-	ls $(abspath $(ECO_SRC))/rtl/*.sv | sort > $(ECO_SYNTH_DIR)/files.f
+	ls $(abspath $(ECO_SRC))/rtl/*.sv | LC_ALL=C sort > $(ECO_SYNTH_DIR)/files.f
 	$(call synth_run,$(ECO_SYNTH_DIR),$(LANES),constraints/func.sdc,$(ECO_SYNTH_DIR)/files.f) \
 	  || (tail -30 $(ECO_SYNTH_DIR)/synth.log; false)
 	python3 scripts/count_cells.py $(ECO_SYNTH_NETLIST) > $(ECO_SYNTH_DIR)/cell_count.txt
@@ -500,7 +500,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion
 ECO_OWN_CHECKS := eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
-  eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree
+  eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree eco-check-cells
 
 signoff: chip-gds route-report eco-gds eco-extract
 	mkdir -p $(BUILD)/signoff
@@ -606,6 +606,16 @@ eco-check-four-state: | eco-source
 	@$(call own_check,eco1 four_state,scripts/four_state_check.sh \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
+# Exactly the ECO's gates added and the fillers that they replace taken out, every other cell of
+# release 1.0 in its place. The sign-off's frozen check leaves fillers out.
+ECO_ADDED := $(addprefix u_core.u_sic.eco1_gate_,low mid min bit0)
+ECO_REMOVED := FILLER_157_11 FILLER_158_20 FILLER_158_24 FILLER_161_0 FILLER_161_4 FILLER_161_6 FILLER_163_16 FILLER_163_20
+eco_cells = python3 scripts/check_eco_cells.py --start $(ROUTE_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+  --added $(1) --removed $(2)
+
+eco-check-cells: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
+	@$(call own_check,eco1 cells,$(call eco_cells,$(ECO_ADDED),$(ECO_REMOVED)))
+
 # The patched bench's own runs on the patched RTL with the copy's cases, carrying the RLS
 # recursion checker as check-rls-recursion does.
 ECO_BENCH_DIR := $(BUILD)/eco/tb
@@ -646,9 +656,11 @@ eco-check-same-tree: eco-check-clocks
 	  && test "$$(grep -c ' pass$$' $(ECO_COMPARE_DIR)/clock_eco1.txt)" -gt 100 \
 	  && diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
 
-# The comparisons must fail on a pin moved by one micron and on one group's insertion changed.
+# The cell check must fail when the fillers are not expected to go, and the comparisons on a pin
+# moved and on one group's insertion changed.
 .PHONY: eco-check-own-cases
 eco-check-own-cases: eco-check-same-pins eco-check-same-tree
+	! $(call eco_cells,$(ECO_ADDED),)
 	sed '1s/[0-9]\.000$$/9.999/' $(ECO_COMPARE_DIR)/pins_eco1.txt > $(ECO_COMPARE_DIR)/pins_bad.txt
 	! diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_bad.txt
 	sed '0,/ pass$$/s/ [0-9]\.[0-9]* / 9.999 /' $(ECO_COMPARE_DIR)/clock_eco1.txt > $(ECO_COMPARE_DIR)/clock_bad.txt

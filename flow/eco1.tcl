@@ -199,28 +199,16 @@ check_placement
 puts "ECO cells: [llength $new_cells] added, $removed fillers removed"
 
 # ROUTING
-# Only nets with a new or a moved pin lose their wires. Every other net is held as it is, since the
-# router otherwise moves sound wires of neighbouring nets to make way.
-set touched [concat $clamp_bits [list $net_low $net_mid $net_min $net_bit0]]
+# Only nets with a new or a moved pin lose their wires. Where a neighbour's wire crosses a new
+# gate's pin, the router moves it aside, and that net is routed anew as well.
 foreach net $clamp_bits {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set held {}
-foreach net [$block getNets] {
-  if {$net ni $touched && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1
 check_antennas
-foreach net $held {
-  $net setDoNotTouch 0
-}
-puts "ECO nets: [llength $touched] routed, [llength $held] held"
 
 # FILL CELLS
 filler_placement $::env(FILL_CELLS)
