@@ -633,8 +633,10 @@ eco-check-hold-area: $(ECO_ROUTE_STAMP)
 	@$(call own_check,eco1 hold_area,python3 scripts/hold_buffer_area.py --def $(ECO_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
 
 # The ECO's bond map and clock tree against release 1.0's: the same pins in the same places, and
-# the same insertion and skew in every group, mode and corner. The tree comparison takes release
-# 1.0's report from check-clocks, which make signoff runs first.
+# the same groups with the same verdicts in every mode and corner. The frozen check holds the tree's
+# cells, so its insertion and skew may differ only by the coupling of the rerouted wires beside the
+# clock wires (1 ps in the first ECO layout), and 5 ps is allowed. The tree comparison takes
+# release 1.0's report from check-clocks, which make signoff runs first.
 ECO_COMPARE_DIR := $(BUILD)/eco/compare
 
 eco-check-same-pins: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
@@ -650,11 +652,10 @@ eco-check-same-pins: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
 
 eco-check-same-tree: eco-check-clocks
 	@mkdir -p $(ECO_COMPARE_DIR)
-	@$(call own_check,eco1 same_tree,{ python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt \
-	    > $(ECO_COMPARE_DIR)/clock_release.txt; python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt \
-	    > $(ECO_COMPARE_DIR)/clock_eco1.txt; } \
-	  && test "$$(grep -c ' pass$$' $(ECO_COMPARE_DIR)/clock_eco1.txt)" -gt 100 \
-	  && diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
+	@$(call own_check,eco1 same_tree,python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt \
+	    > $(ECO_COMPARE_DIR)/clock_release.txt \
+	  && python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt > $(ECO_COMPARE_DIR)/clock_eco1.txt \
+	  && python3 scripts/compare_clock_reports.py $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
 
 # The cell check must fail when the fillers are not expected to go, and the comparisons on a pin
 # moved and on one group's insertion changed.
@@ -664,7 +665,7 @@ eco-check-own-cases: eco-check-same-pins eco-check-same-tree
 	sed '1s/[0-9]\.000$$/9.999/' $(ECO_COMPARE_DIR)/pins_eco1.txt > $(ECO_COMPARE_DIR)/pins_bad.txt
 	! diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_bad.txt
 	sed '0,/ pass$$/s/ [0-9]\.[0-9]* / 9.999 /' $(ECO_COMPARE_DIR)/clock_eco1.txt > $(ECO_COMPARE_DIR)/clock_bad.txt
-	! diff $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_bad.txt
+	! python3 scripts/compare_clock_reports.py $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_bad.txt
 
 # The hand-off views of release 1.1 from the ECO's database, each read back, in build/handoff_eco1.
 .PHONY: eco-handoff
