@@ -1,24 +1,31 @@
 include tools/tools.mk
 
 BENCH_DIR := build/tb
-RUNS ?= workload stalls spi resets resets_soft resets_sweep errors limits
+RUNS ?= workload stalls spi resets resets_soft resets_sweep errors limits sram_reset
 CASES ?= tests/cases
 SEED ?= 1
 PERIOD ?= 8.70
 PLUSARGS ?=
+BUILD_JOBS ?= 8
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := tb/tdfe_tb_pkg.sv tb/lofoten_tdfe_tb.sv
-BENCH_DEPS := $(BENCH_FILES) tb/tdfe_tb_runs.svh
+# SOURCES
+# DESIGN_JSON and TB_DIR may name another copy of the sources, such as the ECO copy, whose
+# design.json gives its file names from the project root.
+DESIGN_JSON ?= design.json
+TB_DIR ?= tb
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+BENCH_FILES := $(TB_DIR)/tdfe_tb_pkg.sv $(TB_DIR)/lofoten_tdfe_tb.sv
+BENCH_DEPS := $(BENCH_FILES) $(TB_DIR)/tdfe_tb_runs.svh
 # The sign-off counts a bind as reaching inside the design, so only these runs carry the RLS
 # recursion checker.
-CHECK_FILES := tb/tdfe_rls_recursion_check.sv
+CHECK_FILES := $(TB_DIR)/tdfe_rls_recursion_check.sv
 
 # TEST MODE AND CLOCK GATES
 # The clock gate check binds into the chip, so design.json leaves it out of the sign-off's bench.
 RUNS += test_mode
-BENCH_FILES += tb/tdfe_tb_clock_gates.sv
-BENCH_DEPS += tb/tdfe_tb_clock_gates.sv tb/tdfe_tb_test_mode.svh
+BENCH_FILES += $(TB_DIR)/tdfe_tb_clock_gates.sv
+BENCH_DEPS += $(TB_DIR)/tdfe_tb_clock_gates.sv $(TB_DIR)/tdfe_tb_test_mode.svh
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_FILES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -43,12 +50,12 @@ sim: $(addprefix $(BENCH_DIR)/sim.,$(addsuffix .log,$(RUNS)))
 # undriven, so these runs use zero-delay stand-ins of the few kit cells that the RTL instantiates.
 VERILATOR_BIN := $(BENCH_DIR)/obj/Vlofoten_tdfe_tb
 
-$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) $(CHECK_FILES) tb/kit_cell_models.sv design.json
+$(VERILATOR_BIN): $(RTL_FILES) $(BENCH_DEPS) $(CHECK_FILES) $(TB_DIR)/kit_cell_models.sv $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -Itb -Irtl --x-initial unique --x-assign unique \
-	  --Mdir $(BENCH_DIR)/obj --top-module lofoten_tdfe_tb -j 8 \
-	  tb/kit_cell_models.sv $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) $(CHECK_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -I$(TB_DIR) -I$(RTL_DIR) --x-initial unique --x-assign unique \
+	  --Mdir $(BENCH_DIR)/obj --top-module lofoten_tdfe_tb -j $(BUILD_JOBS) \
+	  $(TB_DIR)/kit_cell_models.sv $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) $(CHECK_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; false)
 
 $(BENCH_DIR)/%.log: $(VERILATOR_BIN) FORCE
@@ -58,9 +65,9 @@ $(BENCH_DIR)/%.log: $(VERILATOR_BIN) FORCE
 # SIMULATOR
 # Four states with the kit's own cell models; the SPI holding register has no reset, so the design
 # starts from random two-state values.
-$(BENCH_DIR)/sim.files.f: $(RTL_FILES) $(BENCH_DEPS) design.json
+$(BENCH_DIR)/sim.files.f: $(RTL_FILES) $(BENCH_DEPS) $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' +define+FUNCTIONAL -Itb -Irtl $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' +define+FUNCTIONAL -I$(TB_DIR) -I$(RTL_DIR) $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
 
 $(BENCH_DIR)/sim.%.log: $(BENCH_DIR)/sim.files.f FORCE
 	$(if $(sim_run),,$(error tools/tools.mk defines no sim_run))
@@ -76,7 +83,7 @@ xcheck: SIM_TWO_STATE_MODULE := tdfe_spi
 xcheck: FORCE
 	$(if $(sim_run),,$(error tools/tools.mk defines no sim_run))
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' +define+FUNCTIONAL -Itb -Irtl $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $(XCHECK_DIR)/files.f
+	printf '%s\n' +define+FUNCTIONAL -I$(TB_DIR) -I$(RTL_DIR) $(CELL_FILES) $(SRAM_FILES) $(RTL_FILES) $(BENCH_FILES) > $(XCHECK_DIR)/files.f
 	$(call sim_run,$(XCHECK_DIR)/files.f,lofoten_tdfe_tb,$(SEED),+test=xcheck +seed=$(SEED) +period_ns=$(PERIOD)) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1
 
@@ -91,7 +98,7 @@ SCAN_PLUSARGS ?=
 scan-shift: FORCE
 	$(if $(sim_netlist_run),,$(error tools/tools.mk defines no sim_netlist_run))
 	mkdir -p $(SCAN_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(CELL_FILES) $(SRAM_FILES) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	printf '%s\n' +define+FUNCTIONAL $(CELL_FILES) $(SRAM_FILES) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	$(call sim_netlist_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(SEED),$(SCAN_PLUSARGS)) > $(SCAN_DIR)/shift.log 2>&1
 
 .PHONY: FORCE
