@@ -79,7 +79,8 @@
       "+test=resets_sweep",
       "+test=test_mode",
       "+test=errors",
-      "+test=limits"
+      "+test=limits",
+      "+test=sram_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -816,6 +816,7 @@ module lofoten_tdfe_tb;
         "workload":     watchdog_us = 90000.0;
         "stalls":       watchdog_us = 30000.0;
         "resets_sweep": watchdog_us = 20000.0;
+        "sram_reset":   watchdog_us = 20000.0;
         default:        watchdog_us = 10000.0;
       endcase
     #(watchdog_us * 1000.0);
@@ -846,6 +847,7 @@ module lofoten_tdfe_tb;
       "test_mode":    run_test_mode();
       "errors":       run_errors();
       "limits":       run_limits();
+      "sram_reset":   run_sram_reset();
       "xcheck":       run_xcheck();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -833,6 +833,151 @@
     end
   endtask
 
+  // SRAMS AFTER A RESET IN MID-PASS
+  // Only the snapshot and energy memories can be read at the pins, through the memory window. The
+  // sample, soft and P memories have no read path, and the next frame or a-priori input rewrites
+  // them before a pass reads them, so no run at the pins can show their words after a reset.
+  //
+  // block_p1 first runs to its end, which leaves every word of both memories known from its case
+  // files. Pass 1 of block_a is then cut near symbol 58, and the run reads these words:
+  // - snapshot 0 (after symbol 63), every channel, taps 0 and 15. It is the pass's next snapshot
+  //   write, a few symbols after the reset. Tap 0 of channel 0 in snapshots 1 and 7.
+  // - correlator sums of every channel at delays 0 and 63, which the pass rewrites in every symbol.
+  //   Their value after a pass cut short is not defined, so they are only held constant.
+  // - energy profile of every channel at delays 0 and 63, written at the end of a pass only.
+  // Address 0 of each memory is read too, as the likeliest target of a write enable left on in
+  // reset.
+  localparam int SRAM_WORDS = 26;
+  localparam int SRAM_CUT_LLRS = 116;
+
+  typedef logic [10:0] sram_words_t [SRAM_WORDS];
+  typedef logic [31:0] sram_values_t [SRAM_WORDS];
+
+  function automatic sram_words_t sram_reset_words();
+    sram_words_t words;
+    int          i;
+    i = 0;
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < 16; j += 15)
+        words[i++] = 11'((c << 4) | j);
+    for (int k = 1; k < 8; k += 6)
+      words[i++] = 11'(k << 6);
+    for (int c = 0; c < 4; c++)
+      for (int d = 0; d < 64; d += 63)
+        words[i++] = 11'((1 << 9) | (c << 6) | d);
+    for (int c = 0; c < 4; c++)
+      for (int d = 0; d < 64; d += 63)
+        words[i++] = 11'((1 << 9) | 256 | (c << 6) | d);
+    return words;
+  endfunction
+
+  function automatic bit pass_written(input logic [10:0] word);
+    return word[10:9] == 2'd1 && !word[8];
+  endfunction
+
+  function automatic string sram_word_name(input logic [10:0] word);
+    if (word[10:9] == 2'd0)
+      return $sformatf("snapshot %0d channel %0d tap %0d", word[8:6], word[5:4], word[3:0]);
+    if (word[8])
+      return $sformatf("energy profile channel %0d delay %0d", word[7:6], word[5:0]);
+    return $sformatf("correlator sum channel %0d delay %0d", word[7:6], word[5:0]);
+  endfunction
+
+  task automatic read_sram_words(input sram_words_t words, output sram_values_t values);
+    foreach (words[i])
+      memory_read(int'(words[i][10:9]), int'(words[i][8:0]), values[i]);
+  endtask
+
+  task automatic compare_sram_words(input sram_words_t words, input sram_values_t expected,
+                                    input sram_values_t values, input bit all_words, input string what);
+    foreach (words[i])
+      if ((all_words || !pass_written(words[i])) && values[i] !== expected[i])
+        fail($sformatf("%s reads %08h %s, expected %08h", sram_word_name(words[i]), values[i], what, expected[i]));
+  endtask
+
+  task automatic sram_reset(input int kind, input string what);
+    case (kind)
+      0: begin
+        pulse_rst_n();
+        wait_until_time(open_after_rst_n($realtime));
+      end
+      1: begin
+        soft_reset(CTRL_RST_CORE | CTRL_ENABLE);
+        wait_until_time(soft_reset_end(spi_last_edge_ns));
+      end
+      default: begin
+        soft_reset(CTRL_RST_IO | CTRL_ENABLE);
+        wait_until_time(soft_reset_end(spi_last_edge_ns));
+      end
+    endcase
+    expect_register(REG_STATUS, 16'(STATE_IDLE), 16'h001F, what);
+  endtask
+
+  task automatic run_sram_reset();
+    string        kinds [3] = '{"rst_n", "RST_CORE", "RST_IO"};
+    sram_words_t  words;
+    sram_values_t known;
+    sram_values_t first;
+    sram_values_t second;
+    real          cut_at;
+    int           changed;
+
+    load_case(CASE_P1);
+    load_case(CASE_A);
+    words = sram_reset_words();
+    foreach (words[i])
+      known[i] = (words[i][10:9] == 2'd0) ? case_snapshot[CASE_P1][words[i][8:0]] : case_energy[CASE_P1][words[i][8:0]];
+    power_on();
+
+    // block_p1 to DONE, then rst_n while idle
+    configure_case(CASE_P1);
+    spi_write(REG_IRQ_ENABLE, IRQ_DONE);
+    arm_block(CASE_P1, case_passes[CASE_P1]);
+    sink_mode = SINK_READY;
+    source_mode = SRC_STREAM;
+    send_frame(CASE_P1);
+    wait_block(case_passes[CASE_P1] * pass_timeout_us());
+    wait_irq(done_timeout_us);
+    source_mode = SRC_FORCE;
+    sram_reset(0, "after rst_n while idle");
+    read_sram_words(words, first);
+    compare_sram_words(words, known, first, 1'b1, "after block_p1 and rst_n while idle");
+
+    // Each reset cuts pass 1, and a reset of the next kind follows while idle
+    for (int kind = 0; kind < 3; kind++) begin
+      string cut;
+      string idle;
+      cut = $sformatf("after %s in pass 1", kinds[kind]);
+      idle = $sformatf("after %s while idle", kinds[(kind + 1) % 3]);
+      configure_case(CASE_A, 1);
+      spi_write(REG_IRQ_STATUS, IRQ_ALL);
+      arm_block(CASE_A, 1, 1'b1, SRAM_CUT_LLRS);
+      source_mode = SRC_STREAM;
+      send_frame(CASE_A);
+      wait_out(SRAM_CUT_LLRS, pass_timeout_us());
+      source_mode = SRC_FORCE;
+      cut_at = $realtime;
+      sram_reset(kind, cut);
+      read_sram_words(words, first);
+      compare_sram_words(words, known, first, 1'b0, cut);
+      changed = 0;
+      foreach (words[i])
+        changed += pass_written(words[i]) && first[i] !== known[i];
+      if (changed == 0)
+        fail($sformatf("no correlator sum read was written by pass 1 %s", cut));
+      expect_register(REG_IRQ_STATUS, (kind == 0) ? 16'h0000 : IRQ_ABORT, 16'hFFFF, cut);
+
+      // A pass that went on would have written snapshot 0 and every correlator sum by now
+      wait_until_time(cut_at + 16.0 * 2000.0 * core_period);
+      sram_reset((kind + 1) % 3, idle);
+      read_sram_words(words, second);
+      compare_sram_words(words, first, second, 1'b1, $sformatf("%s %s", idle, cut));
+      expect_register(REG_IRQ_STATUS, (kind == 1) ? IRQ_ABORT : 16'h0000, 16'hFFFF, idle);
+      note($sformatf("%s at LLR %0d: %0d words read twice, %0d correlator sums written by the pass", kinds[kind],
+                     SRAM_CUT_LLRS, SRAM_WORDS, changed));
+    end
+  endtask
+
   // FOUR-STATE RESET CHECK
   // Meant for the simulator in four states, where every flop starts unknown. rst_n is low from the
   // start for exactly its minimum length, and from its rising edge on every change of a control
