@@ -660,3 +660,20 @@ eco-model-test: $(ECO_SOURCE_STAMP)
 	! python3 $(ECO_SRC)/model/test_symmetric_extrinsic.py --cases tests/cases --only test_symmetric_never_sends_minus_128 \
 	  > $(ECO_DIR)/model_test_release.log 2>&1
 	grep "^FAIL test_symmetric_never_sends_minus_128" $(ECO_DIR)/model_test_release.log
+
+# ECO 1 BENCH CASE
+# The copy's bench with release 1.0's RTL must fail its llr_clamp run, since that RTL sends -128 as
+# 8'h80. eco-bench runs every run of the copy's bench on the copy's own RTL.
+.PHONY: check-eco-clamp-case eco-bench
+
+ECO_BENCH = $(MAKE) --no-print-directory -f $(ECO_SRC)/tb/Makefile TB_DIR=$(ECO_SRC)/tb CASES=$(ECO_SRC)/tests/cases
+ECO_RELEASE_BENCH := $(ECO_DIR)/tb_release
+
+check-eco-clamp-case: $(ECO_SOURCE_STAMP)
+	rm -f $(ECO_RELEASE_BENCH)/llr_clamp.log
+	$(ECO_BENCH) DESIGN_JSON=design.json BENCH_DIR=$(ECO_RELEASE_BENCH) $(ECO_RELEASE_BENCH)/llr_clamp.log
+	grep "^BENCH FAIL" $(ECO_RELEASE_BENCH)/llr_clamp.log
+	grep -m 4 "is 8'h80 on llr_out_data\|expected -127, got -128" $(ECO_RELEASE_BENCH)/llr_clamp.log
+
+eco-bench: $(ECO_SOURCE_STAMP)
+	$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/tb verilator
