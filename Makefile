@@ -621,8 +621,7 @@ eco-check-cells: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
 ECO_BENCH_DIR := $(BUILD)/eco/tb
 
 eco-check-rls-recursion: | eco-source
-	@$(call own_check,eco1 rls_recursion,$(MAKE) --no-print-directory -f tb/Makefile verilator \
-	  DESIGN_JSON=$(ECO_SRC)/design.json TB_DIR=$(ECO_SRC)/tb CASES=$(ECO_SRC)/tests/cases BENCH_DIR=$(ECO_BENCH_DIR) \
+	@$(call own_check,eco1 rls_recursion,$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_BENCH_DIR) verilator \
 	  && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(ECO_BENCH_DIR)/workload.log)
 
 eco-check-clocks: $(ECO_EXTRACT_STAMP)
