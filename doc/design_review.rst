@@ -93,10 +93,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The low clamp compares against -127 and gives 8'h81, which closes both cases. The upper clamp stays at +127.
      - llr_clamp on the patched bench, with block_clamp, a one-pass block whose wide LLRs reach -127, exactly -128, below -128, +127 and above +127 (3 at exactly -128 and 6 below, counted by make eco-source). make check-eco-clamp-case runs it on release 1.0's RTL, where it must fail.
    * - E-2
-     - The routed database has fillers in its free sites, so the new cells can only be placed where fillers are removed. The frozen placement check then fails on every removed filler unless it is listed under except, and the goals on removed cells count the fillers.
+     - The routed database has fillers in its free sites, so the new cells can only be placed where fillers are removed. The frozen placement check was expected to fail on every removed filler unless it is listed under except, and the goals on removed cells to count the fillers.
      - serious
-     - The ECO sign-off configuration lists each filler that a new cell replaces under the frozen check's except, with its reason, and its goal on removed cells expects exactly those fillers.
-     - The frozen check and the goals of the ECO sign-off configuration, make eco-signoff.
+     - The ECO stage puts each new gate where a run of abutting fillers exactly as wide as the gate stood, and removes only those fillers. The sign-off's frozen check compares the cells of the netlist, which fillers are not: it passes with the fillers gone and counts no removed cell, and it fails on an except name that matches no change. The configuration therefore lists nothing under except and expects 0 removed cells, and an own check names the fillers instead.
+     - The frozen check and the goals of the ECO sign-off configuration in make signoff, and make eco-check-cells: exactly the four new gates added and the eight fillers that they replace removed, every other cell of release 1.0 in its place (fails on a list without the fillers, make eco-check-own-cases).
    * - E-3
      - The four-state and RLS recursion checks simulate the RTL, not the layout. Run on release 1.0's RTL they say nothing of revision 1.1, and run on the patched RTL with release 1.0's cases the workload fails at block_a's -128 outputs.
      - serious
