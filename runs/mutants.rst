@@ -37,3 +37,5 @@ Each of the five survivors changes no output at any pin. The sign-off's proof of
 - 26, the tap selector's gate with its test enable inverted at SCE. The gate is then held open in IDLE, LOAD and DRAIN, where the tap selector waits in its own IDLE and only operands that reload at each pass start change, so no pin differs. The clock-gate check above catches it.
 
 These five leave the check at 25 of 30 against 26, so the mutants item stays in signoff/pending.
+
+The sram_reset run, added with ECO 1, cuts pass 1 of block_a with rst_n, RST_CORE and RST_IO and reads snapshot and energy words over SPI after each cut and again after an idle reset. It does not catch mutant 7 either: a build of the bench with ``win_energy_en`` reset to 1 by hand passed sram_reset at 19:40. The run compares only words that the cut pass had not reached and holds the rest constant between the two reads, and mutant 7 changes only words that the cut pass writes. The ECO's patched bench adds llr_clamp and a check on every LLR for 8'h80, which reach none of the five, so ECO 1's own sign-off configuration keeps the same pending row.
