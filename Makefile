@@ -342,9 +342,12 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 	touch $@
 
 # The routed layout as a floorplan: pad ring, TopMetal grid, macros by unit and cell density, without
-# the signal wiring, which would hide the rest at the README's size.
+# the signal wiring, which would hide the rest at the README's size. PICTURE_DEF names another
+# routed DEF, such as the ECO's.
+PICTURE_DEF ?= $(ROUTE_RESULTS)/6_final.def
+
 route-picture: $(FINISH_STAMP)
-	$(PYTHON_EXE) scripts/layout_map.py --def $(ROUTE_RESULTS)/6_final.def \
+	$(PYTHON_EXE) scripts/layout_map.py --def $(PICTURE_DEF) \
 	  $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef) --out $(BUILD)/layout_routed.png
 	cp $(BUILD)/layout_routed.png doc/layout.png
 
@@ -698,13 +701,15 @@ check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	$(MAKE) --no-print-directory check-handoff-cases
 
 # BOND MAP
-# Package pin, pad and bond pad centre of every pad of the routed layout, in the order of the
-# interface document's pin table, which the script checks.
+# Package pin, pad and bond pad centre of every pad of the routed layout (BOND_MAP_DEF, by default
+# release 1.0's), in the order of the interface document's pin table, which the script checks.
 BOND_MAP_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 .PHONY: bond-map
 
+BOND_MAP_DEF ?= $(ROUTE_RESULTS)/6_final.def
+
 bond-map: $(FINISH_STAMP)
-	python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
+	python3 scripts/bond_map.py --def $(BOND_MAP_DEF) $(BOND_MAP_LEFS) --pins doc/interface.rst \
 	  --out doc/bond_map.rst
 
 # The RLS recursion checker must stop a bench run whose bound is a cycle short of the RTL's recursion.
