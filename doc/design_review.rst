@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A patch that changes only the clamp value (8'h80 to 8'h81) still sends -128 when the wide LLR is exactly -128, because that value is not below -128 and leaves through the default branch as its low byte.
      - serious
      - The low clamp compares against -127 and gives 8'h81, which closes both cases. The upper clamp stays at +127.
-     - llr_clamp on the patched bench, with block_clamp, a one-pass block whose wide LLRs reach -127, exactly -128, below -128, +127 and above +127 (3 at exactly -128 and 6 below, counted by make eco-source). make check-eco-clamp-case runs it on release 1.0's RTL, where it must fail.
+     - llr_clamp on the patched bench, with block_clamp, a one-pass block whose wide LLRs reach -127, exactly -128, below -128, +127 and above +127 (3 at exactly -128 and 6 below, counted by make eco-source). make check-eco-clamp-case runs it on release 1.0's RTL, where it must fail, and it failed with 18 errors (LLR 339 of pass 1 sent as 8'h80 where the model gives -127), in the working tree at commit 904147b and in CI.
    * - E-2
      - The routed database has fillers in its free sites, so the new cells can only be placed where fillers are removed. The frozen placement check was expected to fail on every removed filler unless it is listed under except, and the goals on removed cells to count the fillers.
      - serious
@@ -106,9 +106,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Two sign-off runs in series take about four hours of an eight-hour session (release 1.0's whole run of 13:46 took 2 hours 3 minutes).
      - minor
      - make signoff runs both configurations side by side with the jobs split between them.
-     - make signoff.
+     - make signoff of 19:47 on commit c0b9d44: both configurations in 2 hours 31 minutes side by side with 7 jobs each, 2 hours 40 minutes in all.
    * - E-5
      - The make signoff recipe stops at the first configuration whose verdict is not PASS, so the second configuration and its own checks never run.
      - serious
      - The recipe runs every configuration and own check first and judges all verdicts at the end.
-     - make signoff.
+     - make signoff of 19:47 on commit c0b9d44: both verdicts were SIGNOFF OPEN, and every own check of both ran and passed before the target failed on the verdicts.

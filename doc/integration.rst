@@ -3,7 +3,7 @@ Lofoten-TDFE integration notes
 
 Lofoten-TDFE sits on the sonar board between the acoustic front end, which drives its sample port, and the FPGA that runs the channel decoder, which exchanges LLRs with it and configures it over SPI. It comes in a QFN-56 package with 14 pads a side, on a 2,487 um square die in IHP SG13G2. These notes collect what the board and its test need: supplies, power-up, clocks, timing at the pins, scan test and the views we hand over. The pins themselves, the registers and the block sequence are in the interface document, and the position of every bond pad is in the Lofoten-TDFE bond map.
 
-Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0). Nothing in these notes has been measured on silicon.
+Release 1.1 (ECO 1, commit c0b9d44) is release 1.0's layout with four gates added, so that the decoder never receives an extrinsic LLR of -128 (8'h80), which it reads as an erasure. Its pins, bond pads, clock tree and timing at the pins are those of release 1.0. Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0), and the run of 19:47 on commit c0b9d44, which signed off both releases side by side, gave the same figures for each to within 1 ps (the record on ECO 1). Nothing in these notes has been measured on silicon.
 
 Supplies
 --------
@@ -240,6 +240,8 @@ Hand-off views
 
 ``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
 
+The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
+
 ``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 
 .. list-table::
@@ -321,9 +323,9 @@ The read-back of the Liberty models holds every supply, IOVDD included, against 
 What stays open
 ---------------
 
-The chip is not signed off. Two items stay open in the sign-off's pending list:
+Neither release is signed off. Two items stay open in the sign-off's pending list of each:
 
-- The mutation score is 80% (24 of 30 mutants caught) against 85%. The survivors change no output at any pin, or only words that the interface document leaves undefined.
+- The mutation score is 83% (25 of 30 mutants caught) against 85%, in both releases. The survivors change no output at any pin, or only words that the interface document leaves undefined.
 - The sign-off's top-layer check counts the TopMetal2 pins of the 40 signal bond pads as signal routing above Metal5. ``make check-signal-layers`` shows that no routed wire of a signal net lies above Metal5, and stands in for it.
 
 The release run also left these unchecked:
@@ -332,6 +334,5 @@ The release run also left these unchecked:
 - the crossing search in shift, and glitch power
 - the pads' own current in the IR analysis, and any dynamic IR drop
 - the 684 Pad.fR markers where a bond pad meets its I/O cell, which the sign-off counts as inside black boxes
-- the sign-off's clock skew figure of 0.77 ns against the project's own 0.20 ns, by definitions not yet reconciled
 
-For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The Liberty models handed over at 14:41 still carry the writer's IOVDD and max_transition, and a hand-off of release 1.0 with the mended models must be made again, as described under Hand-off views.
+For the board the documents do not yet give a supply sequence for VDD and IOVDD, the use of the package's exposed pad if it has one, decoupling values, the settling time of scan_en, or timing at any duty cycle other than 50%. The Liberty models handed over for release 1.0 at 14:41 still carry the writer's IOVDD and max_transition. Release 1.1's views carry the mended ones.

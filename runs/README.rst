@@ -171,3 +171,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24, 0 router violations
      - 1,327,547 placed, hold buffers 2.54%
      - whole-signoff-4.rst
+   * - 19:47 release 1.1 (ECO 1 on release 1.0's database) and release 1.0, make signoff on a clean clone of c0b9d44
+     - 007ba4d frozen; ECO 1 patch in eco/
+     - both sign-offs side by side, SIGNOFF OPEN on both (mutants, routing top layer); release 1.0's database rebuilt byte for byte
+     - 59,768 (release 1.0), four gates added by the ECO
+     - +0.539 func, +2.037 shift and capture, on both
+     - 0
+     - +0.033
+     - 11 tracks on 10 edges, kept by the ECO
+     - drc passes, lvs 24 of 24, 0 router violations, on both
+     - 1,327,587 placed (release 1.1), hold buffers 2.54%
+     - eco1.rst

@@ -14,3 +14,18 @@ lofoten_tdfe,setup_slack_ns,0.538905
 lofoten_tdfe,synth_cells,63817
 lofoten_tdfe,timed_endpoints,56912
 lofoten_tdfe,wire_length_um,4.46219e+06
+lofoten_tdfe_eco1,bench_lanes,2
+lofoten_tdfe_eco1,bench_symbol_cycles,1007
+lofoten_tdfe_eco1,cell_area_um2,1.32759e+06
+lofoten_tdfe_eco1,core_area_um2,3.14853e+06
+lofoten_tdfe_eco1,die_area_um2,6.18517e+06
+lofoten_tdfe_eco1,excepted_endpoints,53640
+lofoten_tdfe_eco1,exceptions,26
+lofoten_tdfe_eco1,hold_slack_ns,0.032979
+lofoten_tdfe_eco1,max_delays_ns,48.7
+lofoten_tdfe_eco1,period_ns,8.7
+lofoten_tdfe_eco1,power_mw,41.8201
+lofoten_tdfe_eco1,setup_slack_ns,0.538905
+lofoten_tdfe_eco1,synth_cells,63451
+lofoten_tdfe_eco1,timed_endpoints,56912
+lofoten_tdfe_eco1,wire_length_um,4.4623e+06
