@@ -83,7 +83,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), the ECO's checks (the patched copy, its model tests, the ECO configuration's lock and design checks, and the llr_clamp run of the patched bench, which must fail on release 1.0's RTL), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. CI_TIME_FILL
+It runs the model's tests, the sign-off's checks of the RTL (lock, design description, every testbench run, the mutants and coverage), the ECO's checks (the patched copy, its model tests, the ECO configuration's lock and design checks, and the llr_clamp run of the patched bench, which must fail on release 1.0's RTL), synthesis, floorplan and global placement with their checks, the floorplan check and its failing cases, placement repair and timing, the equivalence check of the placed netlist against the RTL, and the sign-off's early check of the placed layout. It took 17 minutes on a clean clone of commit d715463, run as CI runs it with an empty HOME, at 22:34.
 
 The sign-off, outside CI:
 
