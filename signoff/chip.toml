@@ -16,20 +16,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "constraints/scan_inputs.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/functional_inputs.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc", "constraints/scan_inputs.sdc"]
-
 # MACROS
 
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/lofoten_tdfe.limits.toml", "signoff/chip.toml"]
+include = ["signoff/lofoten_tdfe.limits.toml", "signoff/chip.toml", "signoff/modes.toml"]
 design = "design.json"
 # The routed netlist runs about eight times slower than the synthesized one in the gate-level
 # simulation, so its workload takes about an hour.

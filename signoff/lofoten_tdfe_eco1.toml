@@ -1,4 +1,4 @@
-include = ["signoff/lofoten_tdfe_eco1.limits.toml", "signoff/chip.toml"]
+include = ["signoff/lofoten_tdfe_eco1.limits.toml", "signoff/chip.toml", "signoff/modes.toml"]
 design = "build/eco/src/design.json"
 patience = 4
 
