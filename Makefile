@@ -4,6 +4,18 @@ BUILD := build
 LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_ARGS ?=
+# A release is built by these settings: its functional constraints, its flow settings before and
+# after the tree, and the names of its flow variants. The defaults build release 1.0; release 2.0
+# sets them on a make of its own (the targets g125-*).
+FUNC_SDC ?= constraints/func.sdc
+FLOW_CONFIG ?= flow/config.mk
+ROUTE_CONFIG ?= flow/route.mk
+BASE_VARIANT ?= base
+ROUTE_VARIANT ?= route
+# Hooks of the release's own, which the tree stage's stamp also follows
+RELEASE_HOOKS ?=
+# The sign-off configuration of the early sign-off
+SIGNOFF_CONFIG ?= signoff/lofoten_tdfe.toml
 
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -18,9 +30,9 @@ LEF_FILES := $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
 # other by order alone.
 hash_of = $(shell (cat $(1) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 SYNTH_HASH := $(call hash_of,$(SYNTH_INPUTS),$(LANES) $(RTL_FILES))
-FLOOR_INPUTS := flow/config.mk flow/floorplan.py flow/pdn.tcl flow/scan_replace.tcl flow/make_tracks.tcl \
+FLOOR_INPUTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/floorplan.py flow/pdn.tcl flow/scan_replace.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/sdc_check.tcl
 FLOOR_HASH := $(call hash_of,$(FLOOR_INPUTS),$(SYNTH_HASH) $(FLOORPLAN_ARGS))
 PLACE_HASH := $(call hash_of,flow/place_checks.tcl flow/write_def.tcl,$(FLOOR_HASH))
@@ -36,7 +48,7 @@ $(SYNTH_STAMP):
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.f
-	$(call synth_run,$(SYNTH_DIR),$(LANES),constraints/func.sdc,$(SYNTH_DIR)/files.f) || (tail -30 $(SYNTH_DIR)/synth.log; false)
+	$(call synth_run,$(SYNTH_DIR),$(LANES),$(FUNC_SDC),$(SYNTH_DIR)/files.f) || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	python3 scripts/count_cells.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/cell_count.txt
 	cat $(SYNTH_DIR)/cell_count.txt
 	touch $@
@@ -44,10 +56,10 @@ $(SYNTH_STAMP):
 # LAYOUT FLOW
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_INPUTS := $(FLOW_WORK)/inputs
-RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/base
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/$(BASE_VARIANT)
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
-  PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
+  PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(BASE_VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_STAMP := $(FLOW_WORK)/stamp.floorplan.$(FLOOR_HASH)
 PLACE_STAMP := $(FLOW_WORK)/stamp.place.$(PLACE_HASH)
 PLACED_DEF := $(FLOW_WORK)/lofoten_tdfe.placed.def
@@ -62,7 +74,7 @@ $(FLOOR_STAMP): | $(SYNTH_STAMP)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
 	  --out $(FLOW_INPUTS) $(FLOORPLAN_ARGS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) $(RESULTS)/2_floorplan.odb
 	touch $@
 
@@ -98,7 +110,7 @@ FAST_LIBS := $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR
 
 timing: $(REPAIR_STAMP)
 	for stage in 3_3_place_gp 3_6_place_repair_timing; do \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DB_FILE=$(RESULTS)/$$stage.odb SDC_FILE=constraints/func.sdc \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DB_FILE=$(RESULTS)/$$stage.odb SDC_FILE=$(FUNC_SDC) \
 	    $(PNR_EXE) -exit flow/timing_report.tcl > $(FLOW_WORK)/timing_$$stage.rpt 2>&1 || exit 1; \
 	  echo $$stage; grep -E "^(worst slack|tns|wns)" $(FLOW_WORK)/timing_$$stage.rpt; \
 	done
@@ -127,7 +139,7 @@ check-flow-cases: $(PLACE_STAMP)
 	grep -A6 FLW-0920 $(FLOW_WORK)/cases/place_checks.log
 
 early: $(PLACE_STAMP)
-	signoff run signoff/lofoten_tdfe.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL, and the placed netlist, with scan flops and the clock
@@ -210,7 +222,6 @@ ci: versions model-test bench eco-ci place check-floorplan check-floorplan-case 
 .PHONY: scan-stitch scan-place clock-tree global-route detail-route finish chip-gds chip-density route-picture \
   congestion-picture check-scan check-scan-case route-report
 
-ROUTE_VARIANT := route
 ROUTE_CORES ?= 6
 ROUTE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
 ROUTE_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
@@ -218,7 +229,7 @@ ROUTE_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)
 BASE_RESULTS := $(RESULTS)
 SCAN_DIR := $(FLOW_WORK)/scan
 ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/route.mk WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
+  DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
   PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(ROUTE_CORES)
 # $(call stage_def,STAGE): the stage's database as DEF, for the picture and the sign-off
 stage_def = DB_FILE=$(ROUTE_RESULTS)/$(1).odb DEF_FILE=$(ROUTE_RESULTS)/$(1).def $(PNR_EXE) -exit flow/write_def.tcl \
@@ -226,9 +237,14 @@ stage_def = DB_FILE=$(ROUTE_RESULTS)/$(1).odb DEF_FILE=$(ROUTE_RESULTS)/$(1).def
 MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=0.1 \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
+# $(call mode_sdc,MODE): the mode's constraints; the functional mode's are the release's own
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+# The same in a shell loop over $$mode
+mode_sdc_shell = sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC);
+
 # $(call mode_run,FROM,TO,MODE,EXCEPTIONS,REPAIR): repair (or with TO empty, report) one mode on the tree
 mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RESULTS)/$(2).odb \
-  MODE_SDC=constraints/$(3).sdc MODE_EXCEPTIONS=$(4) REPAIR=$(5) \
+  MODE_SDC=$(call mode_sdc,$(3)) MODE_EXCEPTIONS=$(4) REPAIR=$(5) \
   $(PNR_EXE) -exit flow/mode_repair.tcl > $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log 2>&1 \
   || (tail -20 $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log; false)
 
@@ -237,16 +253,17 @@ mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RE
 # placement estimates
 clock_report_run = rm -f $(3) $(3).*.log; for mode in func shift capture; do \
   exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
+  $(mode_sdc_shell) \
   for corner in slow fast; do \
-    $(MODE_LIBS) DB_FILE=$(1) $(if $(2),SPEF_FILE=$(subst CORNER,$$corner,$(2))) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+    $(MODE_LIBS) DB_FILE=$(1) $(if $(2),SPEF_FILE=$(subst CORNER,$$corner,$(2))) MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc \
       MODE_EXCEPTIONS=$$exceptions REPORT_FILE=$(3) $(PNR_EXE) -exit flow/clock_report.tcl > $(3).$$mode.$$corner.log 2>&1 \
       || { tail -20 $(3).$$mode.$$corner.log; exit 1; }; \
   done; \
 done
 
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
-SCAN_PLACE_HASH := $(call hash_of,flow/route.mk,$(SCAN_HASH))
-CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
+SCAN_PLACE_HASH := $(call hash_of,$(sort flow/route.mk $(ROUTE_CONFIG)),$(SCAN_HASH))
+CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl $(RELEASE_HOOKS) constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
   flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
@@ -302,7 +319,7 @@ $(CTS_STAMP): | $(SCAN_PLACE_STAMP)
 	$(call mode_run,4_cts,,capture,constraints/scan_inputs.sdc,none)
 	$(call stage_def,4_cts)
 	$(call clock_report_run,$(ROUTE_RESULTS)/4_cts.odb,,$(ROUTE_REPORTS)/4_clock.rpt)
-	-python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/4_clock.rpt | tail -1
+	-python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/4_clock.rpt --chains $(SCAN_DIR)/chains.txt | tail -1
 	touch $@
 
 global-route: $(GRT_STAMP)
@@ -385,10 +402,11 @@ $(EXTRACT_STAMP): | $(FINISH_STAMP)
 route-report: $(EXTRACT_STAMP)
 	for mode in func shift capture; do \
 	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
+	  $(mode_sdc_shell) \
 	  for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	    CORNER=$$corner CORNER_LIBS="$$libs" DB_FILE=$(ROUTE_RESULTS)/6_final.odb SPEF_FILE=$(ROUTE_SPEF_DIR)/6_final_$$corner.spef \
-	      MODE_SDC=constraints/$$mode.sdc MODE_EXCEPTIONS=$$exceptions \
+	      MODE_SDC=$$sdc MODE_EXCEPTIONS=$$exceptions \
 	      $(PNR_EXE) -exit flow/route_timing.tcl > $(ROUTE_REPORTS)/6_timing_$${mode}_$$corner.rpt 2>&1 || exit 1; \
 	    report=$(ROUTE_REPORTS)/6_timing_$${mode}_$$corner.rpt; \
 	    setup=$$(sed -n 's/^worst slack max //p' $$report); hold=$$(sed -n 's/^worst slack min //p' $$report); \
@@ -397,7 +415,7 @@ route-report: $(EXTRACT_STAMP)
 	  done; \
 	done
 	$(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_SPEF),$(ROUTE_REPORTS)/6_clock.rpt)
-	-python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt
+	-python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt --chains $(SCAN_DIR)/chains.txt
 
 # The kit's density rules on the filled GDS.
 chip-density: $(GDS_STAMP)
@@ -502,7 +520,7 @@ ECO_SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion
-ECO_OWN_CHECKS := eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
+ECO_OWN_CHECKS := eco-check-release-database eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
   eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree eco-check-cells
 
 signoff: chip-gds route-report eco-gds eco-extract
@@ -534,6 +552,13 @@ RELEASE_HASHES := $(CURDIR)/runs/release-1.0.sha256
 check-release-database: $(GDS_STAMP)
 	@$(call own_check,release_database,cd $(BUILD) && sha256sum --check --strict $(RELEASE_HASHES))
 
+# Release 1.1's database, netlists and chip GDS as the clean-checkout sign-off run of commit c0b9d44
+# built them, byte for byte.
+ECO_RELEASE_HASHES := $(CURDIR)/runs/release-1.1.sha256
+
+eco-check-release-database: $(ECO_GDS_STAMP) $(ECO_SYNTH_STAMP)
+	@$(call own_check,eco1 release_database,cd $(BUILD) && sha256sum --check --strict $(ECO_RELEASE_HASHES))
+
 # Starting utilization by the plan's definition, with the keep-outs, pin sides and layers.
 check-utilization: $(PLACE_STAMP)
 	@$(call own_check,utilization,python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -563,19 +588,20 @@ check-rls-recursion:
 # the clock pads' input pins.
 check-clocks: $(EXTRACT_STAMP)
 	@$(call own_check,clock_tree,{ $(call clock_report_run,$(ROUTE_RESULTS)/6_final.odb,$(ROUTE_SPEF),$(ROUTE_REPORTS)/6_clock.rpt); } \
-	  && python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt)
+	  && python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt --chains $(SCAN_DIR)/chains.txt)
 
 # The hand-off clock report, doc/clock_report.txt, from a routed database and its SPEF (by default
 # this build's); its first line names the database, its date and the checkout's commit.
 .PHONY: clock-report-doc
 CLOCK_DB ?= $(BUILD)/flow/results/ihp-sg13g2/lofoten_tdfe/$(ROUTE_VARIANT)/6_final.odb
 CLOCK_SPEF ?= $(ROUTE_SPEF)
+CLOCK_CHAINS ?= $(SCAN_DIR)/chains.txt
 CLOCK_WORK := $(BUILD)/clock_report
 
 clock-report-doc: | $(EXTRACT_STAMP)
 	mkdir -p $(CLOCK_WORK)
 	$(call clock_report_run,$(CLOCK_DB),$(CLOCK_SPEF),$(CLOCK_WORK)/report.txt)
-	-python3 scripts/check_clock_report.py $(CLOCK_WORK)/report.txt > $(CLOCK_WORK)/check.txt
+	-python3 scripts/check_clock_report.py $(CLOCK_WORK)/report.txt --chains $(CLOCK_CHAINS) > $(CLOCK_WORK)/check.txt
 	{ echo "Clock tree report, generated by flow/clock_report.tcl and scripts/check_clock_report.py (make clock-report-doc)" \
 	    "from $(CLOCK_DB) of $$(date -u -r $(CLOCK_DB) '+%Y-%m-%d %H:%M UTC')," \
 	    "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints scripts || echo ' with local changes')"; \
@@ -663,6 +689,7 @@ eco-check-same-tree: eco-check-clocks
 # moved and on one group's insertion changed.
 .PHONY: eco-check-own-cases
 eco-check-own-cases: eco-check-same-pins eco-check-same-tree
+	! (cd $(BUILD) && sha256sum --check --strict $(CURDIR)/tests/cases/release_1.1_bad.sha256)
 	! $(call eco_cells,$(ECO_ADDED),)
 	sed '1s/[0-9]\.000$$/9.999/' $(ECO_COMPARE_DIR)/pins_eco1.txt > $(ECO_COMPARE_DIR)/pins_bad.txt
 	! diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_bad.txt
@@ -681,6 +708,8 @@ eco-handoff: $(ECO_GDS_STAMP) $(ECO_EXTRACT_STAMP)
 .PHONY: check-own-cases check-rls-recursion-case
 check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
+	! python3 scripts/endpoint_classes.py tests/cases/endpoint_report_cut.rpt
+	! python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt --chains tests/cases/chains_extra_latch.txt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
 	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad.def
@@ -911,3 +940,49 @@ check-eco-clamp-case: $(ECO_SOURCE_STAMP)
 
 eco-bench: $(ECO_SOURCE_STAMP)
 	$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/tb verilator
+
+# RELEASE 2.0: THE 125 MHZ GRADE
+# Release 1.1's function, the patched copy of eco-source, synthesized and laid out anew with the
+# functional constraints at 8.00 ns, in build/g125 and flow variants of its own (grade125_base up to
+# global placement, grade125 after). Every target of release 1.0's flow runs for release 2.0 as
+# g125-TARGET, on a make of its own with the settings below: g125-place, g125-chip-gds,
+# g125-route-report and so on.
+G125_BUILD := $(BUILD)/g125
+G125_SETTINGS = BUILD=$(G125_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
+  ROUTE_CONFIG=flow/route_125.mk BASE_VARIANT=grade125_base ROUTE_VARIANT=grade125 \
+  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125.toml RELEASE_HOOKS="$(G125_HOOKS)"
+G125_HOOKS := flow/route_125.mk flow/sram_branches.tcl
+
+g125-%: $(ECO_SOURCE_STAMP)
+	$(MAKE) --no-print-directory $(G125_SETTINGS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" $*
+
+# The grade's design description: release 1.1's, from the copy, with core_clk at 8.00 ns and the
+# grade's flow settings and constraints (scripts/grade_design.py).
+.PHONY: g125-design grade-baseline
+G125_DESIGN := $(G125_BUILD)/design.json
+
+g125-design: $(ECO_SOURCE_STAMP)
+	python3 scripts/grade_design.py --base $(ECO_SRC)/design.json --period 8.00 --config flow/config_125.mk \
+	  --sdc constraints/func_125.sdc --out $(G125_DESIGN)
+
+# THE GRADE'S BASELINE
+# Release 1.1's routed database timed with the grade's constraints and no other change, every mode
+# at both corners, one session each, and the failing endpoints sorted by class, with those that
+# pass by less than 0.3 ns counted as near (scripts/endpoint_classes.py).
+BASELINE_DIR := $(G125_BUILD)/baseline
+
+grade-baseline: $(ECO_EXTRACT_STAMP)
+	rm -rf $(BASELINE_DIR)
+	mkdir -p $(BASELINE_DIR)
+	for mode in func shift capture; do \
+	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
+	  sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=constraints/func_125.sdc; \
+	  for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    SLACK_MAX=0.3 MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" DB_FILE=$(ECO_RESULTS)/6_final.odb \
+	      SPEF_FILE=$(ECO_SPEF_DIR)/6_final_$$corner.spef MODE_SDC=$$sdc MODE_EXCEPTIONS=$$exceptions \
+	      $(PNR_EXE) -threads 2 -exit flow/endpoint_report.tcl > $(BASELINE_DIR)/$${mode}_$$corner.rpt 2>&1 & \
+	  done; \
+	done; \
+	wait
+	python3 scripts/endpoint_classes.py $(BASELINE_DIR)/*.rpt | tee $(BASELINE_DIR)/classes.txt

@@ -81,6 +81,12 @@ foreach {mux_name clock} {u_io_clk_mux.u_cell io_clk u_spi_clk_mux.u_cell spi_cl
     $mux_name $cells $test_arrival $core_mean]
 }
 
+# SRAM CLOCK BRANCHES
+# Where the release asks for it, each SRAM shares its read-data registers' branch (flow/sram_branches.tcl).
+if {[info exists ::env(SRAM_BRANCHES)] && $::env(SRAM_BRANCHES)} {
+  source $::env(PROJECT_DIR)/flow/sram_branches.tcl
+}
+
 # SCAN LOCKUP LATCHES
 # A lockup latch opens on the falling clock edge, and the clock pads pass a falling edge about
 # 0.65 ns later than a rising one at the slow corner (0.86 against 0.17 ns in the pad cell). The
@@ -90,6 +96,11 @@ foreach {mux_name clock} {u_io_clk_mux.u_cell io_clk u_spi_clk_mux.u_cell spi_cl
 # the rising edge at the register that launches into it, and the leaf buffer is removed. Only
 # nets driven from within 400 um are taken, so that the wire neither slows the branch nor the
 # latch's edge. An earlier close only widens the latch's hold margin.
+# Where the release sets LATCH_RELOCATE, a latch that still opens more than LATCH_RELOCATE ns
+# from its target may also take a net further up, with room under the fanout limit of 8, and is
+# then placed beside that net's driver, so that it gets no long clock wire; its scan wires, timed
+# at the shift clock's 40 ns, grow instead.
+set relocate_after [expr {[info exists ::env(LATCH_RELOCATE)] ? $::env(LATCH_RELOCATE) : ""}]
 proc ::net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -135,6 +146,7 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 set moved {}
+set far_nets {}
 foreach latch $latches {
   set latch_name [$latch getName]
   set gate [$latch findITerm GATE_N]
@@ -169,6 +181,9 @@ foreach latch $latches {
     }
     lassign [[[net_driver $net] getInst] getLocation] x y
     if {(abs($x - $latch_x) + abs($y - $latch_y)) > 400 * $dbu} {
+      if {$relocate_after ne "" && [llength [$net getITerms]] <= 8} {
+        lappend far_nets $net
+      }
       continue
     }
     set estimate [expr {[falling_edge [driver_pin $net]] + $wire}]
@@ -177,6 +192,18 @@ foreach latch $latches {
       set best_error [expr {abs($estimate - $target)}]
     }
   }
+  set relocated 0
+  if {$relocate_after ne "" && $best_error > $relocate_after} {
+    foreach net $far_nets {
+      set estimate [falling_edge [driver_pin $net]]
+      if {abs($estimate - $target) < $best_error} {
+        set best_net $net
+        set best_error [expr {abs($estimate - $target)}]
+        set relocated 1
+      }
+    }
+  }
+  set far_nets {}
   if {$best_net eq "NULL"} {
     continue
   }
@@ -185,6 +212,11 @@ foreach latch $latches {
   $gate connect $best_net
   odb::dbInst_destroy $leaf_buffer
   odb::dbNet_destroy $leaf_net
+  if {$relocated} {
+    lassign [[[net_driver $best_net] getInst] getLocation] x y
+    $latch setLocation $x $y
+    utl::info FLW 952 "$latch_name placed beside the driver of [$best_net getName]"
+  }
   lappend moved $latch_name $register [$best_net getName] $target $opening
 }
 estimate_parasitics -placement

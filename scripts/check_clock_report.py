@@ -66,7 +66,15 @@ def main():
     parser.add_argument("report", help="report of flow/clock_report.tcl, every mode at both corners")
     parser.add_argument("--sram-groups", type=int, default=SRAM_GROUPS, help="macro groups each session must hold")
     parser.add_argument("--latches", type=int, default=LATCHES, help="lockup latches each session must hold")
+    parser.add_argument("--chains", help="the scan stitching's chains.txt, whose LOCKUP entries give the latches "
+                        "each session must hold, in place of --latches")
     args = parser.parse_args()
+    if args.chains:
+        try:
+            args.latches = Path(args.chains).read_text().split().count("LOCKUP")
+        except OSError as error:
+            print(f"FAIL cannot read the scan chains: {error}")
+            return 1
 
     try:
         figures, faults = read_figures(args.report)
