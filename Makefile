@@ -213,8 +213,17 @@ eco-ci: eco-source eco-model-test check-eco-clamp-case
 	signoff run signoff/lofoten_tdfe_eco1.toml --only lock,design --out $(BUILD)/signoff/eco_lock
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on its first failure.
-ci: versions model-test bench eco-ci place check-floorplan check-floorplan-case check-flow-cases place-repair timing equiv equiv-placed early
+# Each step stops the run on its first failure. The layout flow that CI runs is that of the grade
+# under development, release 2.0: synthesis at 8.00 ns, floorplan and global placement, the
+# placement checks, repair and timing, both equivalence checks and the early sign-off; releases 1.0
+# and 1.1 get their lock and design checks, the bench, the ECO copy's checks and the model tests.
+ci: versions model-test bench eco-ci g125-ci
+
+.PHONY: g125-ci
+g125-ci: g125-design
+	signoff run signoff/lofoten_tdfe_125.toml --only lock,design --out $(BUILD)/signoff/g125_lock
+	$(MAKE) --no-print-directory g125-place g125-check-floorplan check-floorplan-case g125-check-flow-cases \
+	  g125-place-repair g125-timing g125-equiv g125-equiv-placed g125-early
 
 # ROUTING FLOW
 # Scan chains, clock tree, routing and the GDS run in a flow variant of their own, from the
@@ -504,18 +513,22 @@ $(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
 	touch $@
 
 # SIGN-OFF
-# Both releases from a clean checkout: release 1.0 to its GDS and the ECO on its database, the
-# sign-off command on each configuration and the project's own checks on each layout and RTL. The
-# two sign-off runs go side by side with the jobs split, since in series they take about four
-# hours. Everything runs before the verdicts are judged, and the target fails unless both are
-# SIGNOFF PASS and every own check passes. Results go to build/signoff/whole and build/signoff/eco1.
+# The three releases from a clean checkout: release 1.0 to its GDS, ECO 1 on its database (release
+# 1.1) and release 2.0 anew at 8.00 ns; the sign-off command on each configuration and the
+# project's own checks on each layout and RTL. The three sign-off runs go side by side with the
+# jobs split (5 each on 15 cores), since in series they would take about six hours. Everything
+# runs before the verdicts are judged, and the target fails unless all three are SIGNOFF PASS and
+# every own check passes. Results go to build/signoff/whole, build/signoff/eco1 and
+# build/signoff/g125.
 .PHONY: signoff own-checks eco-own-checks eco-check-same-pins eco-check-same-tree check-utilization check-tm2 check-signal-layers check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion check-release-database \
   eco-check-rls-recursion
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
-SIGNOFF_JOBS ?= 7
-ECO_SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
+ECO_SIGNOFF_JOBS ?= 5
+G125_SIGNOFF_JOBS ?= 5
+G125_SIGNOFF_OUT := $(BUILD)/signoff/g125
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
@@ -523,9 +536,11 @@ OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-la
 ECO_OWN_CHECKS := eco-check-release-database eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
   eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree eco-check-cells
 
-signoff: chip-gds route-report eco-gds eco-extract
+signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds g125-route-report g125-design
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/*.status
+	{ signoff run signoff/lofoten_tdfe_125.toml -j $(G125_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(G125_SIGNOFF_OUT) \
+	    > $(BUILD)/signoff/g125.log 2>&1; echo $$? > $(BUILD)/signoff/g125.status; } & \
 	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
 	{ signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
@@ -533,11 +548,16 @@ signoff: chip-gds route-report eco-gds eco-extract
 	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
 	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/eco_own.status; \
+	$(MAKE) --no-print-directory -k g125-own-checks > $(BUILD)/signoff/g125_own.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/g125_own.status; \
 	wait
 	@echo "release 1.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*:/  /'
 	@echo "ECO 1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/eco_own.log $(BUILD)/signoff/eco1.log | sed 's/^[^:]*:/  /'
+	@echo "release 2.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/g125_own.log $(BUILD)/signoff/g125.log | sed 's/^[^:]*:/  /'
 	tail -n 1 $(BUILD)/signoff/whole.log | grep -q "^SIGNOFF PASS" && tail -n 1 $(BUILD)/signoff/eco1.log | grep -q "^SIGNOFF PASS" \
-	  && test "$$(cat $(BUILD)/signoff/own.status)" = 0 && test "$$(cat $(BUILD)/signoff/eco_own.status)" = 0
+	  && tail -n 1 $(BUILD)/signoff/g125.log | grep -q "^SIGNOFF PASS" \
+	  && test "$$(cat $(BUILD)/signoff/own.status)" = 0 && test "$$(cat $(BUILD)/signoff/eco_own.status)" = 0 \
+	  && test "$$(cat $(BUILD)/signoff/g125_own.status)" = 0
 
 # $(call own_check,NAME,COMMAND): run one check and print its verdict on a line of its own
 own_check = if $(2); then echo "OWN CHECK PASS $(1)"; else echo "OWN CHECK FAIL $(1)"; false; fi
@@ -709,6 +729,7 @@ eco-handoff: $(ECO_GDS_STAMP) $(ECO_EXTRACT_STAMP)
 check-own-cases: $(FINISH_STAMP) check-rls-recursion-case
 	! python3 scripts/check_clock_report.py tests/cases/clock_report_bad.rpt
 	! python3 scripts/endpoint_classes.py tests/cases/endpoint_report_cut.rpt
+	! python3 scripts/check_global_route.py tests/cases/global_route_overflow.log
 	! python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt --chains tests/cases/chains_extra_latch.txt
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_bad.def $(HOLD_AREA_LEFS)
 	! python3 scripts/hold_buffer_area.py --def tests/cases/hold_area_cut.def $(HOLD_AREA_LEFS)
@@ -950,8 +971,13 @@ eco-bench: $(ECO_SOURCE_STAMP)
 G125_BUILD := $(BUILD)/g125
 G125_SETTINGS = BUILD=$(G125_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
   ROUTE_CONFIG=flow/route_125.mk BASE_VARIANT=grade125_base ROUTE_VARIANT=grade125 \
-  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125.toml RELEASE_HOOKS="$(G125_HOOKS)"
+  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125.toml RELEASE_HOOKS="$(G125_HOOKS)" FLOORPLAN_ARGS="$(G125_FLOORPLAN)"
 G125_HOOKS := flow/route_125.mk flow/sram_branches.tcl
+# Release 1.0's floorplan unchanged. Partial keep-outs at more SRAM corners brought the global route
+# overflow from 13 tracks down to 1 at best, but the routed layout of that setting missed setup and
+# the clock skew (runs/, the record of the grade's layouts, gives the six settings tried), so none
+# is used; FLOORPLAN_ARGS of flow/floorplan.py take them.
+G125_FLOORPLAN :=
 
 g125-%: $(ECO_SOURCE_STAMP)
 	$(MAKE) --no-print-directory $(G125_SETTINGS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" $*
@@ -986,3 +1012,41 @@ grade-baseline: $(ECO_EXTRACT_STAMP)
 	done; \
 	wait
 	python3 scripts/endpoint_classes.py $(BASELINE_DIR)/*.rpt | tee $(BASELINE_DIR)/classes.txt
+
+# RELEASE 2.0 OWN CHECKS
+# The layout checks of release 1.0 on release 2.0's layout (each by the grade's own make), the RTL
+# checks on the patched copy with its cases at 8.00 ns, the bond map against release 1.0's, and
+# the global route's overflow, which the plan asks to be none for a new base layout.
+.PHONY: g125-own-checks g125-check-four-state g125-check-rls-recursion g125-check-same-pins g125-check-global-route
+G125_OWN_CHECKS := g125-check-utilization g125-check-tm2 g125-check-signal-layers g125-check-scan \
+  g125-check-scan-shift g125-check-clocks g125-check-hold-area g125-check-global-route g125-check-same-pins \
+  g125-check-four-state g125-check-rls-recursion
+G125_FLOW := $(abspath $(G125_BUILD)/flow)
+G125_RESULTS := $(G125_FLOW)/results/ihp-sg13g2/lofoten_tdfe/grade125
+G125_BENCH_DIR := $(G125_BUILD)/tb
+G125_COMPARE_DIR := $(G125_BUILD)/compare
+
+g125-own-checks: $(G125_OWN_CHECKS)
+
+g125-check-four-state: | eco-source
+	@$(call own_check,g125 four_state,PERIOD=8.00 scripts/four_state_check.sh \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+
+g125-check-rls-recursion: g125-design
+	@$(call own_check,g125 rls_recursion,$(ECO_BENCH) DESIGN_JSON=$(G125_DESIGN) BENCH_DIR=$(G125_BENCH_DIR) PERIOD=8.00 \
+	  verilator && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(G125_BENCH_DIR)/workload.log)
+
+g125-check-global-route: g125-global-route
+	@$(call own_check,g125 global_route,python3 scripts/check_global_route.py \
+	  $(G125_FLOW)/logs/ihp-sg13g2/lofoten_tdfe/grade125/5_1_grt.log)
+
+g125-check-same-pins: g125-finish $(FINISH_STAMP)
+	@mkdir -p $(G125_COMPARE_DIR)
+	@$(call own_check,g125 same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
+	  --pins doc/interface.rst --out $(G125_COMPARE_DIR)/bond_map_release.rst \
+	  && python3 scripts/bond_map.py --def $(G125_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
+	    --out $(G125_COMPARE_DIR)/bond_map_g125.rst \
+	  && grep '^   [0-9]' $(G125_COMPARE_DIR)/bond_map_release.rst > $(G125_COMPARE_DIR)/pins_release.txt \
+	  && grep '^   [0-9]' $(G125_COMPARE_DIR)/bond_map_g125.rst > $(G125_COMPARE_DIR)/pins_g125.txt \
+	  && test "$$(wc -l < $(G125_COMPARE_DIR)/pins_g125.txt)" = 56 \
+	  && diff $(G125_COMPARE_DIR)/pins_release.txt $(G125_COMPARE_DIR)/pins_g125.txt)

@@ -389,3 +389,36 @@ Utilization is the standard-cell area of the scan netlist over the core area les
 The core_clk tree starts at the south-west pad, runs as a trunk to the centre of the core and is balanced from there, with every SRAM clock pin in the same skew group as the flops that capture its read data. io_clk has three branches, to the west sample port, the north LLR input and the east LLR output, and is not balanced against core_clk; its input capture flops are kept at 2.0 ns of insertion or less and the east output flops get their own branch.
 
 The power grid feeds the core from the four core supply pad pairs through a ring on TopMetal1 and TopMetal2, with straps on TopMetal1 (vertical) and TopMetal2 (horizontal) and Metal5 straps across every SRAM's Metal4 supply pins. Wide TopMetal2 lines keep 5 um apart where they run side by side for over 50 um. Signals route on Metal1 to Metal5.
+
+Speed grade: 125 MHz (release 2.0)
+----------------------------------
+
+Release 2.0 is a speed grade of the same chip: release 1.1's function (revision 1.1, with ECO 1's symmetric extrinsic LLRs) with core_clk at 8.00 ns (125 MHz). The package, pins, die and core outline, the nine SRAMs, the modes, the scan chains, io_clk, spi_clk and the board timing are those of releases 1.0 and 1.1. It is synthesized from the patched RTL at 8.00 ns and laid out anew from release 1.0's floorplan; releases 1.0 and 1.1 remain buildable byte for byte.
+
+Its constraints follow from the rules above, applied to the new period, not copied from release 1.0's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - what changes
+     - figure
+   * - func
+     - core_clk period
+     - 8.00 ns
+   * - func
+     - setup uncertainty, 3% of the period as for every clock
+     - 0.240 ns (hold 0.05 ns)
+   * - func
+     - bound on every crossing and on rst_n into its synchronizers, one core_clk period with clock latency left out, so that a word settles before the signal that qualifies it is seen
+     - 8.00 ns
+   * - func
+     - io_clk, spi_clk, port budgets, board load, derates, case analysis
+     - unchanged
+   * - shift, capture
+     - every tree on the core_clk pad at the tester's 40 ns, the tester's budgets
+     - unchanged, the same files as releases 1.0 and 1.1
+
+With 1,007 core_clk cycles a symbol at two lanes (the bench at 8.00 ns), a block of four passes takes 2,048 x 1,007 x 8.00 ns, about 16.5 ms. The RLS recursion keeps its 24 cycles: no stage is added.
+
+The SRAM reads are the longest paths at 8.00 ns: the 2P macro's read (6.56 to 6.69 ns from the clock pin at the slow corner) is about 0.17 ns slower than the 1P macro's. In release 2.0's tree each SRAM's clock pins hang on the net that feeds its read-data registers' clock gate, so that macro and registers share the tree down to the last buffers and little of the 5% derate falls on the part they do not share. Buffers between that net and the macro then set how far the macro is clocked ahead of its registers: 0.17 ns for u_p0 and u_p1, 0.05 ns for the 1P macros, never behind them. The macro inputs give up that advance easily, since their data and address pins have negative setup and each comes from a register through at most one gate, and it adds to hold at those inputs. Lockup latches, which open on the falling edge, hang as near their launching registers' arrival as the tree allows, so that the skew over every sink, latches included, stays within 0.6 ns in every mode.

@@ -127,6 +127,10 @@ def main():
     parser.add_argument("--core-side", type=float, default=FROZEN_CORE_SIDE,
                         help="the core side in um; 0 sizes it from --utilization")
     parser.add_argument("--out", required=True, help="folder for the scripts")
+    parser.add_argument("--corner-keepouts", default="u_p0,u_p1",
+                        help="wrappers whose macro corners get partial keep-outs, comma separated")
+    parser.add_argument("--corner-reach", type=float, default=CORNER_REACH,
+                        help="reach of each corner keep-out from the corner, um")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -263,12 +267,19 @@ def main():
     lines.append("# P MEMORY CORNERS")
     lines.append("# Wires between the logic under u_p1 or over u_p0 and the centre turn round these corners,")
     lines.append("# beside the P memories' own pins, so the cells there are kept sparse.")
+    keepouts = args.corner_keepouts.split(",") if args.corner_keepouts else []
+    unknown = [name for name in keepouts if name not in places]
+    if unknown:
+        sys.exit(f"floorplan: no macro in {', '.join(unknown)} for a corner keep-out")
+    if keepouts != ["u_p0", "u_p1"]:
+        lines.append(f"# Corners kept sparse here: {', '.join(keepouts)}, {args.corner_reach:g} um from each corner.")
     for wrapper, lx, ly, ux, uy in rects:
-        if wrapper not in ("u_p0", "u_p1"):
+        if wrapper not in keepouts:
             continue
         for cx, cy in ((lx, ly), (ux, ly), (lx, uy), (ux, uy)):
-            box = (max(cx - CORNER_REACH, x0), max(cy - CORNER_REACH, y0),
-                   min(cx + CORNER_REACH, top), min(cy + CORNER_REACH, top))
+            reach = args.corner_reach
+            box = (max(cx - reach, x0), max(cy - reach, y0),
+                   min(cx + reach, top), min(cy + reach, top))
             lines.append("set blockage [odb::dbBlockage_create $block " + " ".join(dbu(v) for v in box) + "]")
             lines.append(f"$blockage setMaxDensity {CORNER_DENSITY}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")

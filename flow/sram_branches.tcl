@@ -182,7 +182,8 @@ foreach {macro_name wrapper branch_name before registers_before} $moves {
     # The last buffer goes again if it took the macro further from its target, or behind its
     # read-data registers.
     if {abs($advance - $target) > abs($last - $target) || $advance < 0.0} {
-      set db_buffer [$::block findInst [get_full_name $buffer]]
+      set db_buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+      $db_buffer setDoNotTouch 0
       set input_net [[$db_buffer findITerm A] getNet]
       set output_net [[$db_buffer findITerm X] getNet]
       foreach iterm [$output_net getITerms] {
