@@ -70,18 +70,18 @@ One row for each layout run that decided something, newest last. Timing is func 
      - +0.06
      - 619 edges, 1,436 tracks over the adjusted capacity
      - 0 router violations; density short
-     - 
+     -
      - first-route.rst
    * - 05:05 first whole sign-off run on the 03:56 routed snapshot
      - RTL of 03:12
      - sign-off (did not finish before the session closed)
      - 63,867 synthesized cells (synth_cells)
      - setup/func -20.44 on 16 scan inputs; shift and capture pass
-     - 
+     -
      - -0.25 func, one lockup latch
-     - 
+     -
      - lvs pass; drc not reported
-     - 
+     -
      - first-signoff.rst
    * - 06:06 to 06:22 global route r1 to r4, floorplan varied
      - 007ba4d
@@ -134,9 +134,9 @@ One row for each layout run that decided something, newest last. Timing is func 
      - +0.536 func, +1.975 shift and capture (sign-off +0.547, +1.903)
      - 0
      - +0.067
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - flow-timing.rst
    * - 12:11 to 12:38 routing r1 and r2, lockup latches clocked from higher up their branches
      - 007ba4d (frozen)
@@ -182,3 +182,47 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24, 0 router violations, on both
      - 1,327,587 placed (release 1.1), hold buffers 2.54%
      - eco1.rst
+   * - 23:32 (2026-12-25) grade baseline: release 1.1's database timed at 8.00 ns, no other change
+     - 007ba4d frozen; ECO 1 patch in eco/
+     - timing only, every mode at both corners, extracted
+     - 59,768 with the ECO's four gates
+     - -0.190 func (23 endpoints: lanes, RLS sums, resets, u_snapshot's read, SIC, gain); shift and capture as release 1.1
+     - -1.833
+     - +0.033
+     - release 1.1's
+     - release 1.1's
+     - release 1.1's
+     - grade125-baseline.rst
+   * - 23:47 release 2.0 run 1: synthesis at 8.00 ns, release 1.0's flow
+     - release 1.1's RTL (copy)
+     - routed and extracted
+     - 59,873
+     - -0.030 func (u_snapshot's reads); clock skew over every sink 0.669 ns in shift and capture
+     - -0.033
+     - +0.067
+     - 8 tracks on 8 edges
+     - 0 router violations
+     -
+     - grade125-layout.rst
+   * - 00:03 (2026-12-26) release 2.0 run 2: SRAM clock branches with a set advance, far lockup latches moved up the tree; kept
+     - release 1.1's RTL (copy)
+     - routed and extracted; sign-off slack, electrical and clocks pass (00:07)
+     - 59,873
+     - +0.045 flow, +0.062 sign-off; clock report passes, 0.354 ns over every sink
+     - 0
+     - +0.070 flow, +0.068 sign-off
+     - 13 tracks on 12 edges
+     - 0 router violations
+     - 1,283,485 at placement (56.1%); hold buffers 2.56%
+     - grade125-layout.rst
+   * - 00:15 to 00:44 release 2.0: six floorplan settings with corner keep-outs at more SRAMs; none kept
+     - release 1.1's RTL (copy)
+     - global route; the best also routed
+     - 59,873
+     - best overflow setting: -0.161 func, clock report fails three groups
+     -
+     -
+     - 90 to 1 tracks
+     -
+     -
+     - grade125-layout.rst
