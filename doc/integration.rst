@@ -3,7 +3,7 @@ Lofoten-TDFE integration notes
 
 Lofoten-TDFE sits on the sonar board between the acoustic front end, which drives its sample port, and the FPGA that runs the channel decoder, which exchanges LLRs with it and configures it over SPI. It comes in a QFN-56 package with 14 pads a side, on a 2,487 um square die in IHP SG13G2. These notes collect what the board and its test need: supplies, power-up, clocks, timing at the pins, scan test and the views we hand over. The pins themselves, the registers and the block sequence are in the interface document, and the position of every bond pad is in the Lofoten-TDFE bond map.
 
-Release 1.1 (ECO 1, commit c0b9d44) is release 1.0's layout with four gates added, so that the decoder never receives an extrinsic LLR of -128 (8'h80), which it reads as an erasure. Its pins, bond pads, clock tree and timing at the pins are those of release 1.0. Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0), and the run of 19:47 on commit c0b9d44, which signed off both releases side by side, gave the same figures for each to within 1 ps (the record on ECO 1). Nothing in these notes has been measured on silicon.
+Release 1.1 (ECO 1, commit c0b9d44) is release 1.0's layout with four gates added, so that the decoder never receives an extrinsic LLR of -128 (8'h80), which it reads as an erasure. Its pins, bond pads, clock tree and timing at the pins are those of release 1.0. Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0), and the run of 19:47 on commit c0b9d44, which signed off both releases side by side, gave the same figures for each to within 1 ps (the record on ECO 1). Release 2.0 is the 125 MHz speed grade of the same chip: release 1.1's function, pins, bond pads, modes and board budgets, with core_clk at 8.00 ns and a layout of its own (the README's section on release 2.0). Where its figures differ from release 1.1's they are given for it by name. Nothing in these notes has been measured on silicon.
 
 Supplies
 --------
@@ -107,6 +107,11 @@ Clocks
      - 115 MHz (8.70 ns)
      - 0.261 ns
      - 0.05 ns
+   * - core_clk, release 2.0
+     - 15, south
+     - 125 MHz (8.00 ns)
+     - 0.240 ns
+     - 0.05 ns
    * - io_clk
      - 16, south
      - 25 MHz (40 ns)
@@ -120,7 +125,7 @@ Clocks
 
 The three clocks are asynchronous to each other, and the board needs no phase relation between them. The uncertainties are the specification's, 3% of each period for setup, and they are the only allowance the timing makes for the clock sources. The jitter of each board clock must fit inside its figure. Every register takes the rising edge, but the constraints give each clock a 50% duty cycle, and the pulse widths at the flops and SRAM clock pins were checked against that half period. No other duty cycle was timed.
 
-core_clk enters the south-west pad and reaches the flops and SRAM clock pins 2.04 to 2.25 ns after the pad cell's input. io_clk and spi_sclk pass through the test clock muxes. io_clk reaches its input capture flops 1.66 ns after its pad at most. The chip's own insertion lies inside the port budgets below, so the board does not add it. spi_sclk idles low and may stop between frames. core_clk and io_clk must run whenever the chip is expected to work. A read returns 0 while core_clk is stopped, and the sample FIFO can overflow only then.
+core_clk enters the south-west pad and reaches the flops and SRAM clock pins 2.04 to 2.25 ns after the pad cell's input. In release 2.0, the 125 MHz speed grade, it reaches them 2.06 to 2.41 ns after the pad cell's input at the slow corner, and io_clk its input capture flops after 1.47 ns at most (its clock report, doc/clock_report_125.txt, from the layout of 00:03 on 2026-12-26). io_clk and spi_sclk pass through the test clock muxes. io_clk reaches its input capture flops 1.66 ns after its pad at most. The chip's own insertion lies inside the port budgets below, so the board does not add it. spi_sclk idles low and may stop between frames. core_clk and io_clk must run whenever the chip is expected to work. A read returns 0 while core_clk is stopped, and the sample FIFO can overflow only then.
 
 Board timing
 ------------
@@ -240,7 +245,7 @@ Hand-off views
 
 ``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
 
-The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
+The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They ran at 01:10 on 2026-12-26 at commit 73b44b1 on the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
 
 ``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 
