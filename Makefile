@@ -515,8 +515,11 @@ $(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
 # SIGN-OFF
 # The three releases from a clean checkout: release 1.0 to its GDS, ECO 1 on its database (release
 # 1.1) and release 2.0 anew at 8.00 ns; the sign-off command on each configuration and the
-# project's own checks on each layout and RTL. The three sign-off runs go side by side with the
-# jobs split (5 each on 15 cores), since in series they would take about six hours. Everything
+# project's own checks on each layout and RTL. Each sign-off run holds about 10 GB in its own
+# process besides its jobs' tools, and three side by side ran out of the machine's 48 GB (release
+# 1.1's run was killed at 02:33 on 2026-12-26, record of release 2.0's sign-off). So releases 2.0
+# and 1.0 run side by side with 7 jobs each, and release 1.1 starts as soon as either has ended;
+# in series the three would take about six hours. Everything
 # runs before the verdicts are judged, and the target fails unless all three are SIGNOFF PASS and
 # every own check passes. Results go to build/signoff/whole, build/signoff/eco1 and
 # build/signoff/g125.
@@ -525,9 +528,9 @@ $(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
   eco-check-rls-recursion
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
-SIGNOFF_JOBS ?= 5
-ECO_SIGNOFF_JOBS ?= 5
-G125_SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 7
+G125_SIGNOFF_JOBS ?= 7
 G125_SIGNOFF_OUT := $(BUILD)/signoff/g125
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -543,7 +546,8 @@ signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds g125-route-repo
 	    > $(BUILD)/signoff/g125.log 2>&1; echo $$? > $(BUILD)/signoff/g125.status; } & \
 	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
-	{ signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	{ while [ ! -f $(BUILD)/signoff/whole.status ] && [ ! -f $(BUILD)/signoff/g125.status ]; do sleep 60; done; \
+	  signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; } & \
 	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
 	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
@@ -1024,8 +1028,8 @@ grade-baseline: $(ECO_EXTRACT_STAMP)
 # The layout checks of release 1.0 on release 2.0's layout (each by the grade's own make), the RTL
 # checks on the patched copy with its cases at 8.00 ns, the bond map against release 1.0's, and
 # the global route's overflow, which the plan asks to be none for a new base layout.
-.PHONY: g125-own-checks g125-check-four-state g125-check-rls-recursion g125-check-same-pins g125-check-global-route
-G125_OWN_CHECKS := g125-check-utilization g125-check-tm2 g125-check-signal-layers g125-check-scan \
+.PHONY: g125-own-checks g125-check-release-database g125-check-four-state g125-check-rls-recursion g125-check-same-pins g125-check-global-route
+G125_OWN_CHECKS := g125-check-release-database g125-check-utilization g125-check-tm2 g125-check-signal-layers g125-check-scan \
   g125-check-scan-shift g125-check-clocks g125-check-hold-area g125-check-global-route g125-check-same-pins \
   g125-check-four-state g125-check-rls-recursion
 G125_FLOW := $(abspath $(G125_BUILD)/flow)
@@ -1034,6 +1038,13 @@ G125_BENCH_DIR := $(G125_BUILD)/tb
 G125_COMPARE_DIR := $(G125_BUILD)/compare
 
 g125-own-checks: $(G125_OWN_CHECKS)
+
+# Release 2.0's database, netlists and chip GDS as the clean-checkout sign-off run of commit 73b44b1
+# built them, byte for byte.
+G125_RELEASE_HASHES := $(CURDIR)/runs/release-2.0.sha256
+
+g125-check-release-database: g125-chip-gds
+	@$(call own_check,g125 release_database,cd $(BUILD) && sha256sum --check --strict $(G125_RELEASE_HASHES))
 
 g125-check-four-state: | eco-source
 	@$(call own_check,g125 four_state,PERIOD=8.00 scripts/four_state_check.sh \
