@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. Case G-3 came from the first run of the three-release sign-off. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +116,14 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Release 1.0's shift and capture trees span 1.930 to 2.525 ns at the slow corner (earliest register to latest lockup latch), and the SRAM pins are already the earliest sinks in func. A 0.3 ns advance on the SRAM clock pins gives 0.786 ns over every sink in shift and capture and 0.718 ns in func, against 0.6 ns.
      - serious
      - The advance is bounded by the skew over every sink in every mode, latches included: about 0.17 ns, on u_p0 and u_p1 only, whose read is 0.17 ns slower than the 1P macros'. The latest lockup latches are brought in first, and each SRAM shares its clock branch with its read-data registers.
-     - Release 2.0's tree (flow/sram_branches.tcl): each SRAM on its read-data registers' branch, 0.17 ns ahead of them for u_p0 and u_p1 and 0.05 ns for the 1P macros; latches more than 0.15 ns from their launching register moved up the tree. make g125-check-clocks, the clock report in every mode at both corners: in the kept layout of 00:03 every group passes, 0.354 ns over every core sink at the slow corner (0.669 ns with release 1.0's tree, run 1 of the record on the grade's layouts). P reads in the sign-off's slack at 8.00 ns: the worst func setup is +0.062 ns on a 1P read (u_snapshot), run of 00:07. The whole sign-off of release 2.0 is in the record of its sign-off run.
+     - Release 2.0's tree (flow/sram_branches.tcl): each SRAM on its read-data registers' branch, 0.17 ns ahead of them for u_p0 and u_p1 and 0.05 ns for the 1P macros; latches more than 0.15 ns from their launching register moved up the tree. make g125-check-clocks, the clock report in every mode at both corners: in the kept layout of 00:03 every group passes, 0.354 ns over every core sink at the slow corner (0.669 ns with release 1.0's tree, run 1 of the record on the grade's layouts). P reads in the sign-off's slack at 8.00 ns: the worst func setup is +0.062 ns on a 1P read (u_snapshot), run of 00:07. In the whole sign-off of 00:59 on 2026-12-26 (commit 73b44b1): clocks 18 of 18, clock_skew_ns 0.365, func setup +0.062 ns at the slow corner with every P read passing; the clock report's own check passed in every mode at both corners.
    * - G-2
      - The plan said the advance adds 0.3 ns of hold at the macro inputs. The fast corner's insertion is about 0.43 of the slow one's, so 0.17 ns at slow gives about 0.07 ns at fast, where the worst hold is (+0.033 ns at u_p1's write-data pins).
      - minor
      - Stated per corner; the delay cells on the macro inputs and the hold-buffer budget stay.
-     - Hold in every mode at the fast corner in release 2.0's sign-off and make g125-check-hold-area. In the kept layout hold is +0.068 ns at the fast corner (u_sample0's write data), and the P memories' write-data pins are no longer the worst (sign-off run of 00:07); the hold gained per corner is in the record of the grade's sign-off.
+     - Hold in every mode at the fast corner in release 2.0's sign-off and make g125-check-hold-area. In the kept layout hold is +0.068 ns at the fast corner (u_sample0's write data), and the P memories' write-data pins are no longer the worst (sign-off run of 00:07); in the whole sign-off of 00:59, hold is +0.068 ns in every mode at the fast corner and hold buffers take 2.56%. The advance gained 0.171 ns (u_p0) and 0.083 ns (u_p1) at the slow corner and 0.081 and 0.047 ns at the fast one, and u_p1's input hold went from +0.033 to +0.176 ns (the record of release 2.0's sign-off).
+   * - G-3
+     - The plan put the three-release sign-off side by side with the jobs split (3.5 to 4 hours on 15 cores). Each sign-off run holds about 10 GB in its own process besides the DRC, LVS and simulation tools of its jobs, and three side by side need more than the machine's 48 GB: the kernel killed release 1.1's run at 02:33 in the release run of 01:15 on 2026-12-26, after its timing, clocks, coverage and bench had passed, so it gave no verdict.
+     - serious
+     - make signoff runs releases 2.0 and 1.0 side by side with 7 jobs each and starts release 1.1 when either has ended, about 4.5 hours in all.
+     - The next clean-checkout make signoff. Not yet run this way.

@@ -245,7 +245,7 @@ Hand-off views
 
 ``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
 
-The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They ran at 01:10 on 2026-12-26 at commit 73b44b1 on the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
+The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They were written at 01:07 on 2026-12-26 by the targets of commit 4fce7ba from the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
 
 ``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 

@@ -226,3 +226,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      -
      -
      - grade125-layout.rst
+   * - 00:59 (2026-12-26) releases 1.0, 1.1 and 2.0, make signoff on a clean clone of 73b44b1, three sign-off runs side by side
+     - 007ba4d frozen; ECO 1 patch in eco/; release 2.0 from the patched copy at 8.00 ns
+     - whole sign-offs: release 2.0 and release 1.0 SIGNOFF OPEN (mutants, routing top layer); release 1.1's killed for memory at 02:33; releases 1.0 and 1.1 rebuilt byte for byte
+     - 59,873 (release 2.0)
+     - release 2.0: +0.062 func, +1.851 shift and capture
+     - 0
+     - +0.068 (release 2.0)
+     - 13 tracks on 12 edges (release 2.0)
+     - drc passes, lvs 24 of 24 (releases 1.0 and 2.0)
+     - 1,327,313 placed (release 2.0), hold buffers 2.56%
+     - grade125-signoff.rst

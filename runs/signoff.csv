@@ -14,6 +14,21 @@ lofoten_tdfe,setup_slack_ns,0.538905
 lofoten_tdfe,synth_cells,63817
 lofoten_tdfe,timed_endpoints,56912
 lofoten_tdfe,wire_length_um,4.46219e+06
+lofoten_tdfe_125,bench_lanes,2
+lofoten_tdfe_125,bench_symbol_cycles,1007
+lofoten_tdfe_125,cell_area_um2,1.32731e+06
+lofoten_tdfe_125,core_area_um2,3.14853e+06
+lofoten_tdfe_125,die_area_um2,6.18517e+06
+lofoten_tdfe_125,excepted_endpoints,53645
+lofoten_tdfe_125,exceptions,26
+lofoten_tdfe_125,hold_slack_ns,0.06838
+lofoten_tdfe_125,max_delays_ns,48
+lofoten_tdfe_125,period_ns,8
+lofoten_tdfe_125,power_mw,43.8778
+lofoten_tdfe_125,setup_slack_ns,0.061884
+lofoten_tdfe_125,synth_cells,63725
+lofoten_tdfe_125,timed_endpoints,56914
+lofoten_tdfe_125,wire_length_um,4.31136e+06
 lofoten_tdfe_eco1,bench_lanes,2
 lofoten_tdfe_eco1,bench_symbol_cycles,1007
 lofoten_tdfe_eco1,cell_area_um2,1.32759e+06
