@@ -125,5 +125,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - G-3
      - The plan put the three-release sign-off side by side with the jobs split (3.5 to 4 hours on 15 cores). Each sign-off run holds about 10 GB in its own process besides the DRC, LVS and simulation tools of its jobs, and three side by side need more than the machine's 48 GB: the kernel killed release 1.1's run at 02:33 in the release run of 01:15 on 2026-12-26, after its timing, clocks, coverage and bench had passed, so it gave no verdict.
      - serious
-     - make signoff runs releases 2.0 and 1.0 side by side with 7 jobs each and starts release 1.1 when either has ended, about 4.5 hours in all.
-     - The next clean-checkout make signoff. Not yet run this way.
+     - make signoff runs releases 2.0 and 1.0 side by side with 7 jobs each and starts release 1.1 when either has ended.
+     - make signoff of 05:21 on 2026-12-26 on a clean clone of commit 287ba6b: the two runs side by side peaked at 45,560 of 48,327 MiB, nothing was killed, and the three verdicts came after 309 minutes (the record of the three releases' sign-off).

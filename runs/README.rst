@@ -237,3 +237,14 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24 (releases 1.0 and 2.0)
      - 1,327,313 placed (release 2.0), hold buffers 2.56%
      - grade125-signoff.rst
+   * - 05:21 (2026-12-26) releases 1.0, 1.1 and 2.0, make signoff on a clean clone of 287ba6b, two sign-off runs at a time
+     - 007ba4d frozen; ECO 1 patch in eco/; release 2.0 from the patched copy at 8.00 ns
+     - whole sign-offs: releases 1.0 and 2.0 SIGNOFF OPEN (mutants, routing top layer), release 1.1 SIGNOFF OPEN (the same rows); all three rebuilt byte for byte
+     - 59,873 (release 2.0)
+     - release 2.0: +0.062 func, +1.851 shift and capture
+     - 0
+     - +0.068 (release 2.0)
+     - 13 tracks on 12 edges (release 2.0)
+     - drc passes, lvs 24 of 24 (every release)
+     - 1,327,313 placed (release 2.0), hold buffers 2.56%
+     - grade125-signoff-2.rst

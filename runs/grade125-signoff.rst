@@ -29,7 +29,7 @@ tools, and three side by side need more than the machine's 48 GB. Release 1.1 th
 verdict from this run; its own checks all passed, and its database is byte for byte that of its
 sign-off run of 19:47, whose verdict (SIGNOFF OPEN, open only on the mutants and the top-layer
 tool row) stands. make signoff now runs releases 2.0 and 1.0 side by side with 7 jobs each and
-starts release 1.1 as soon as either has ended (review case G-3); that arrangement has not run yet.
+starts release 1.1 as soon as either has ended (review case G-3); that arrangement first ran at 05:21 (the record of the three releases' sign-off).
 
 Verdicts
 --------
@@ -62,7 +62,7 @@ Release 2.0's figures
    power 43.9 mW in the workload at 8.00 ns (clock tree 13.3, macros 3.3, leakage 0.02)
    IR drop 0.49% on VDD (5.87 mV), 0.44% on VSS (5.26 mV)
    drc 3 of 3, lvs 24 of 24, equiv 6 of 6, rtl 7 of 7 (479 of 33,376 points by random cycles),
-   gatesim 20 of 20, bench 16 of 16 (1,007 cycles a symbol), coverage passes
+   gatesim 22 of 22, bench 16 of 16 (1,007 cycles a symbol), coverage passes
    placed cells 76,234, cell area 1,327,313 um2, logic cells 59,873
    own checks: utilization 56.1% placed (51.9% scan netlist), hold buffers 2.56%, clock report
    0 of 88 groups failing, scan shift through 8 chains and 10 latches, same pins as release 1.0,

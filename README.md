@@ -18,14 +18,14 @@ What changed, and why:
 - Clock tree (flow/sram_branches.tcl, review case G-1): each SRAM's clock pins hang on the net that feeds its read-data registers' clock gate, so macro and registers share the tree down to the last buffers, and buffers set the macro's advance on its registers: 0.17 ns for u_p0 and u_p1, whose read is 0.17 ns slower, and 0.05 ns for the 1P macros. Lockup latches still far from their launching registers move up the tree. The skew over every sink fell from 0.669 to 0.354 ns at the slow corner, and the reads gained the derate that the unshared tree cost.
 - Floorplan: release 1.0's. Corner keep-outs at more SRAMs were tried six ways against the global route overflow and not kept (runs/, the record of the grade's layouts).
 
-Release 2.0 is commit 73b44b1. Its figures come from one run of `make signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder, started at 00:59 on 2026-12-26, which built all three releases and ran their sign-off configurations side by side (235 minutes). Release 2.0's verdict is SIGNOFF OPEN with 26 checks passing, open only on the same two pending rows as releases 1.0 and 1.1: the mutation score, 83% (25 of 30) against 85%, and the command's top-layer check, which counts the bond pads' TopMetal2 port pins as signal routing (a fault of the command; `make g125-check-signal-layers` stands in). Setup and hold are met in every mode at every corner (+0.062 ns and +0.068 ns), and every own check passes but one: global route leaves 13 tracks over capacity on 12 gcell edges (0 detailed-route violations), which six floorplan settings did not remove without losing setup and skew, and which stays a pending row. In the same run release 1.0 came out byte for byte and SIGNOFF OPEN as before, and release 1.1 came out byte for byte with every own check passing, but its sign-off run was killed when the three runs together ran out of memory, so it gave no verdict this time (its verdict of 19:47 on 2026-12-25, SIGNOFF OPEN, stands); make signoff now runs two configurations at a time (runs/, the record of release 2.0's sign-off). No release is signed off. The hand-off views of release 2.0 (`make g125-handoff`) were written from the same layout at 01:07.
+Release 2.0 is commit 73b44b1. Its figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build folder, first of that commit at 00:59 on 2026-12-26, then of commit 287ba6b at 05:21, which changed only the sign-off arrangement and documents. The run of 05:21 built all three releases, each byte for byte as in its release run, and gave the three verdicts in 309 minutes, running two sign-off configurations at a time (runs/, the record of the three releases' sign-off). Release 2.0's verdict is SIGNOFF OPEN with 26 checks passing, open only on the same two pending rows as releases 1.0 and 1.1: the mutation score, 83% (25 of 30) against 85%, and the command's top-layer check, which counts the bond pads' TopMetal2 port pins as signal routing (a fault of the command, tried again in that run; `make g125-check-signal-layers` stands in). Setup and hold are met in every mode at every corner (+0.062 ns and +0.068 ns), and every own check passes but one: global route leaves 13 tracks over capacity on 12 gcell edges (0 detailed-route violations), which six floorplan settings did not remove without losing setup and skew, and which stays a pending row. In the same run releases 1.0 and 1.1 gave SIGNOFF OPEN on the same two rows (26 and 27 checks passing), with every own check passing. No release is signed off. The hand-off views of release 2.0 (`make g125-handoff`) were written from the same layout at 01:07.
 
 Release 1.1
 -----------
 
 Release 1.1 is ECO 1 on release 1.0's routed database: every extrinsic LLR on llr_out_data now lies in -127 to +127, because the board's decoder reads -128 (8'h80) as an erasure. Nothing else changes. The frozen RTL and scripts still rebuild release 1.0 byte for byte. The RTL, testbench and model changes are patches in eco/, applied to a copy in build/eco/src, and flow/eco1.tcl adds four gates in the places of eight fillers and reroutes 14 nets. It is a functional ECO, not a metal-only one. The record on ECO 1 in runs/ has the cone, the stage and the comparison with release 1.0.
 
-Release 1.1 is commit c0b9d44. Its figures come from one run of `make signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder, started at 19:47 on 2026-12-25, which built and signed off both releases side by side. The hand-off views of release 1.1 (`make eco-handoff`) were written from the ECO's database in the same clone at 20:02.
+Release 1.1 is commit c0b9d44. Its figures come from one run of `make signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder, started at 19:47 on 2026-12-25, which built and signed off both releases side by side. The hand-off views of release 1.1 (`make eco-handoff`) were written from the ECO's database in the same clone at 20:02. The run of 05:21 on 2026-12-26 (commit 287ba6b) rebuilt both releases byte for byte and gave the same verdicts.
 
 Neither release is signed off. Both verdicts are SIGNOFF OPEN: release 1.0 with 27 checks passing and release 1.1 with 28 (its frozen check too), each open only on the same two pending rows, and every own check passes on both layouts and both RTLs. The mutation score is 83% (25 of 30) against 85% on both, with five survivors that no pin shows (the record on mutants in runs/). The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which `make check-signal-layers` and `make eco-check-signal-layers` stand in. Global route leaves 11 tracks over capacity on release 1.0, which the ECO keeps, and detailed routing clears them with 0 violations. `make signoff` therefore ends with a failure, after running every check of both releases. Release 1.0's database, netlists and chip GDS came out byte for byte as in its release run, which `make check-release-database` shows from runs/release-1.0.sha256.
 
@@ -34,7 +34,7 @@ Release 1.0 is commit 4ea7004, signed off as far as above by its own run of 13:4
 Targets
 -------
 
-Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from the run of 19:47 on 2026-12-25 (release 1.0's are the same to 1 ps where the ECO does not change them); release 2.0's from the run of 00:59 on 2026-12-26 (sign-off, own checks and runs/signoff.csv), unless another run is named. The same run rebuilt releases 1.0 and 1.1 byte for byte and signed them off again (runs/, the record of release 2.0's sign-off).
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from the run of 19:47 on 2026-12-25 (release 1.0's are the same to 1 ps where the ECO does not change them); release 2.0's from the run of 00:59 on 2026-12-26 (sign-off, own checks and runs/signoff.csv), unless another run is named. The run of 05:21 rebuilt all three releases byte for byte, and its sign-off and own checks gave the same figures (runs/, the record of the three releases' sign-off).
 
 | target | limit | release 1.1 (8.70 ns) | release 2.0 (8.00 ns) |
 |---|---|---|---|
@@ -96,13 +96,13 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every testbench run, the mutants and coverage); the ECO's checks (the patched copy, its model tests, the ECO configuration's lock and design checks, and the llr_clamp run of the patched bench, which must fail on release 1.0's RTL); and the layout flow of the grade under development, release 2.0: the lock and design checks of its configuration, synthesis of the patched copy at 8.00 ns, floorplan and global placement with their checks, the floorplan check and the flow's own checks on their failing cases, placement repair and timing, the equivalence checks of the synthesized netlist against the RTL and of the placed netlist against the synthesized one, and the sign-off's early check of the placed layout. Releases 1.0 and 1.1 get only their lock and design checks in CI; their layout flows run in `make signoff`. On a clean clone of commit 65c0a4e with an empty HOME, .ci/run passed at 02:52 on 2026-12-26 after 95 minutes, at low priority beside the three sign-off runs that held every core; alone, the same steps with release 1.0's flow in place of release 2.0's took 17 minutes (commit d715463).
+It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every testbench run, the mutants and coverage); the ECO's checks (the patched copy, its model tests, the ECO configuration's lock and design checks, and the llr_clamp run of the patched bench, which must fail on release 1.0's RTL); and the layout flow of the grade under development, release 2.0: the lock and design checks of its configuration, synthesis of the patched copy at 8.00 ns, floorplan and global placement with their checks, the floorplan check and the flow's own checks on their failing cases, placement repair and timing, the equivalence checks of the synthesized netlist against the RTL and of the placed netlist against the synthesized one, and the sign-off's early check of the placed layout. Releases 1.0 and 1.1 get only their lock and design checks in CI; their layout flows run in `make signoff`. On a clean clone of commit 287ba6b with an empty HOME, .ci/run passed in 22 minutes (08:16 to 08:38 on 2026-12-26), beside a sign-off run with 7 jobs.
 
 The sign-off, outside CI:
 
     make signoff
 
-It builds the three releases from a clean checkout: release 1.0 from synthesis to the GDS with seal ring and fill, checked against the hashes of its release run (runs/release-1.0.sha256); the ECO stage on that database, release 1.1, checked against the hashes of its release run (runs/release-1.1.sha256); and release 2.0 from the patched copy at 8.00 ns to its own GDS. It then runs `signoff run` on the three configurations side by side (signoff/lofoten_tdfe.toml, signoff/lofoten_tdfe_eco1.toml and signoff/lofoten_tdfe_125.toml, 5 jobs each by SIGNOFF_JOBS, ECO_SIGNOFF_JOBS and G125_SIGNOFF_JOBS), in every mode at every corner. The project's own checks of what the command does not measure run on each layout and each RTL, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew over every sink and per SRAM group in every mode at both corners, hold-buffer area, and the RLS recursion bound with the bench's own runs; for the ECO also its cells against release 1.0's, the same pins and the same clock tree; for release 2.0 also its global route overflow, the same pins as release 1.0's, and, from the next run on, its database against runs/release-2.0.sha256. The RTL checks of release 2.0 run on the patched copy at 8.00 ns. Every check runs before the verdicts are judged, and the target fails unless all three verdicts are SIGNOFF PASS and every own check passes. The run of 00:59 on 2026-12-26 took 235 minutes with the three side by side, and release 1.1's run was killed for memory at 02:33; run two at a time, the three should take about 4.5 hours, which has not yet been measured. `make check-own-cases` and `make eco-check-own-cases` show each own check failing on its bad input. A release then makes its hand-off from the same build, and commits the generated clock reports, bond maps and layout picture. Other targets:
+It builds the three releases from a clean checkout: release 1.0 from synthesis to the GDS with seal ring and fill, checked against the hashes of its release run (runs/release-1.0.sha256); the ECO stage on that database, release 1.1, checked against the hashes of its release run (runs/release-1.1.sha256); and release 2.0 from the patched copy at 8.00 ns to its own GDS. It then runs `signoff run` on the three configurations (signoff/lofoten_tdfe_125.toml and signoff/lofoten_tdfe.toml side by side, then signoff/lofoten_tdfe_eco1.toml as soon as either has ended, 7 jobs each by G125_SIGNOFF_JOBS, SIGNOFF_JOBS and ECO_SIGNOFF_JOBS), in every mode at every corner. Two runs side by side peaked at 45,560 of the machine's 48,327 MiB, and three ran out of memory. The project's own checks of what the command does not measure run on each layout and each RTL, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: starting utilization and the floorplan, TopMetal2 spacing, signal layers, the scan chain trace and a scan shift simulation through every chain, the four-state reset run, clock insertion and skew over every sink and per SRAM group in every mode at both corners, hold-buffer area, and the RLS recursion bound with the bench's own runs; for the ECO also its cells against release 1.0's, the same pins and the same clock tree; for release 2.0 also its global route overflow, the same pins as release 1.0's, and its database against runs/release-2.0.sha256. The RTL checks of release 2.0 run on the patched copy at 8.00 ns. Every check runs before the verdicts are judged, and the target fails unless all three verdicts are SIGNOFF PASS and every own check passes. The run of 05:21 on 2026-12-26 took 309 minutes: 16 to build the three releases, 150 and 156 for the first two sign-off runs side by side, and 142 for release 1.1's, which started when release 1.0's ended. `make check-own-cases` and `make eco-check-own-cases` show each own check failing on its bad input. A release then makes its hand-off from the same build, and commits the generated clock reports, bond maps and layout picture. Other targets:
 
 | target | does |
 |---|---|
