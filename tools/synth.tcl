@@ -1,5 +1,5 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR LANES SDC FILE_LIST
-lassign $argv out_dir lanes sdc_file file_list
+# Usage: gatesyn tools/synth.tcl OUT_DIR LANES SDC FILE_LIST [GATING_FILE]
+lassign $argv out_dir lanes sdc_file file_list gating_file
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -50,7 +50,28 @@ read_sdc $sdc_file
 # CLOCK GATES
 # Register enables of 16 bits or more become gates with a test enable, which the scan step ties
 # to scan_en. The library has no enable flop, so each ungated enable costs a multiplexer.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16
+# A release may give a gating file of its own: a line "min_bits N" sets the narrowest enable that
+# gets a gate, and each line "except NAME" keeps a register's multiplexer.
+set min_bits 16
+set except_names {}
+if {$gating_file ne ""} {
+  foreach line [split [read [open $gating_file]] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      min_bits {set min_bits [lindex $line 1]}
+      except {lappend except_names [lindex $line 1]}
+      default {error "$gating_file: unknown line: $line"}
+    }
+  }
+}
+if {[llength $except_names] > 0} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_bits -except $except_names
+} else {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_bits
+}
 
 synthesize -stages $out_dir/stages
 

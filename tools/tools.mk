@@ -1,7 +1,7 @@
 # SYNTHESIS
 SYNTH_EXE := gatesyn
-# $(call synth_run,OUT_DIR,LANES,SDC,FILE_LIST)
-synth_run = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+# $(call synth_run,OUT_DIR,LANES,SDC,FILE_LIST,GATING_FILE): GATING_FILE may be empty
+synth_run = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(1)/synth.log 2>&1
 synth_version = $(SYNTH_EXE) --version
 
 # LAYOUT
