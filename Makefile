@@ -16,6 +16,11 @@ ROUTE_VARIANT ?= route
 RELEASE_HOOKS ?=
 # The sign-off configuration of the early sign-off
 SIGNOFF_CONFIG ?= signoff/lofoten_tdfe.toml
+# The release's clock gating choice for synthesis; empty gives release 1.0's
+SYNTH_GATING ?=
+# Where set, cells on paths with more setup slack than this (ns) are taken down in size after the
+# tree's repairs.
+POWER_RECOVERY_MARGIN ?=
 
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -30,7 +35,7 @@ LEF_FILES := $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
 # other by order alone.
 hash_of = $(shell (cat $(1) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_GATING)
 SYNTH_HASH := $(call hash_of,$(SYNTH_INPUTS),$(LANES) $(RTL_FILES))
 FLOOR_INPUTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/floorplan.py flow/pdn.tcl flow/scan_replace.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/sdc_check.tcl
@@ -48,7 +53,7 @@ $(SYNTH_STAMP):
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.f
-	$(call synth_run,$(SYNTH_DIR),$(LANES),$(FUNC_SDC),$(SYNTH_DIR)/files.f) || (tail -30 $(SYNTH_DIR)/synth.log; false)
+	$(call synth_run,$(SYNTH_DIR),$(LANES),$(FUNC_SDC),$(SYNTH_DIR)/files.f,$(SYNTH_GATING)) || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	python3 scripts/count_cells.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/cell_count.txt
 	cat $(SYNTH_DIR)/cell_count.txt
 	touch $@
@@ -252,7 +257,7 @@ mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 mode_sdc_shell = sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC);
 
 # $(call mode_run,FROM,TO,MODE,EXCEPTIONS,REPAIR): repair (or with TO empty, report) one mode on the tree
-mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RESULTS)/$(2).odb \
+mode_run = $(MODE_LIBS) DB_FILE=$(ROUTE_RESULTS)/$(1).odb OUT_DB_FILE=$(ROUTE_RESULTS)/$(2).odb POWER_RECOVERY_MARGIN=$(POWER_RECOVERY_MARGIN) \
   MODE_SDC=$(call mode_sdc,$(3)) MODE_EXCEPTIONS=$(4) REPAIR=$(5) \
   $(PNR_EXE) -exit flow/mode_repair.tcl > $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log 2>&1 \
   || (tail -20 $(ROUTE_LOGS)/$(if $(2),$(2),$(1)_$(3)).log; false)
@@ -273,7 +278,7 @@ done
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
 SCAN_PLACE_HASH := $(call hash_of,$(sort flow/route.mk $(ROUTE_CONFIG)),$(SCAN_HASH))
 CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl $(RELEASE_HOOKS) constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
-  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH))
+  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH) $(POWER_RECOVERY_MARGIN))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
 FINISH_HASH := $(call hash_of,,$(DRT_HASH))
@@ -314,7 +319,9 @@ $(SCAN_PLACE_STAMP): | $(SCAN_STAMP)
 
 # The tree, then repair in the functional mode (POST_CTS_TCL), hold in shift and capture, and
 # setup of the scan outputs in shift; all three modes are then reported. A last functional
-# setup repair resized the cells of the test modes' hold paths and broke them again.
+# setup repair resized the cells of the test modes' hold paths and broke them again. Where the
+# release sets POWER_RECOVERY_MARGIN, cells are then taken down in size, and hold in shift and
+# capture is repaired once more, since the smaller cells broke a few test-mode hold paths.
 clock-tree: $(CTS_STAMP)
 
 $(CTS_STAMP): | $(SCAN_PLACE_STAMP)
@@ -323,6 +330,10 @@ $(CTS_STAMP): | $(SCAN_PLACE_STAMP)
 	$(call mode_run,4_1_cts,4_2_cts_shift,shift,constraints/functional_inputs.sdc,hold)
 	$(call mode_run,4_2_cts_shift,4_3_cts_capture,capture,flow/capture_repair.tcl,hold)
 	$(call mode_run,4_3_cts_capture,4_cts,shift,constraints/functional_inputs.sdc,scan_out)
+	$(if $(POWER_RECOVERY_MARGIN),$(call mode_run,4_cts,4_4_cts_power,func,constraints/scan_inputs.sdc,power) \
+	  && $(call mode_run,4_4_cts_power,4_5_cts_shift,shift,constraints/functional_inputs.sdc,hold) \
+	  && $(call mode_run,4_5_cts_shift,4_6_cts_capture,capture,flow/capture_repair.tcl,hold) \
+	  && cp $(ROUTE_RESULTS)/4_6_cts_capture.odb $(ROUTE_RESULTS)/4_cts.odb)
 	$(call mode_run,4_cts,,func,constraints/scan_inputs.sdc,none)
 	$(call mode_run,4_cts,,shift,constraints/functional_inputs.sdc,none)
 	$(call mode_run,4_cts,,capture,constraints/scan_inputs.sdc,none)
@@ -1091,3 +1102,129 @@ sram-advance: $(EXTRACT_STAMP)
 	  grep -q "^SRAMS DONE 9$$" $(ROUTE_REPORTS)/sram_advance_$$corner.rpt || { echo "no SRAM report at $$corner"; exit 1; }; \
 	  echo $$corner; grep "^SRAM " $(ROUTE_REPORTS)/sram_advance_$$corner.rpt; \
 	done
+
+# RELEASE 2.1: LOW-POWER BUILD OF THE 125 MHZ GRADE
+# Release 2.0's function, clocks and constraints, laid out anew for power in build/g125lp and flow
+# variants of its own (lowpower_base up to global placement, lowpower after). Its RTL is the ECO
+# copy with every lowpower/*.patch applied on top, in name order. Every target of release 1.0's
+# flow runs for release 2.1 as lp-TARGET: lp-place, lp-chip-gds, lp-route-report and so on.
+G125LP_BUILD := $(BUILD)/g125lp
+LP_SRC := $(G125LP_BUILD)/src
+LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
+LP_SOURCE_STAMP := $(G125LP_BUILD)/stamp.source.$(call hash_of,$(LP_PATCHES),$(ECO_SOURCE_STAMP) $(LP_PATCHES))
+G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl
+G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
+  ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
+  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125_FLOORPLAN)" \
+  SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3
+
+.PHONY: lp-source lp-design
+lp-source: $(LP_SOURCE_STAMP)
+
+# A hunk that needs fuzz fails, as for ECO 1's patches.
+$(LP_SOURCE_STAMP): $(ECO_SOURCE_STAMP)
+	rm -rf $(LP_SRC) $(G125LP_BUILD)/stamp.source.*
+	mkdir -p $(G125LP_BUILD)
+	cp -r $(ECO_SRC) $(LP_SRC)
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward --fuzz=0 --reject-file=- -d $(LP_SRC) -i $(CURDIR)/$$patch \
+	    > $(G125LP_BUILD)/patch.log 2>&1 && ! grep -q "fuzz\|FAILED" $(G125LP_BUILD)/patch.log \
+	    || { cat $(G125LP_BUILD)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	sed -i 's|$(ECO_SRC)/|$(LP_SRC)/|g' $(LP_SRC)/design.json
+	! grep -q '$(ECO_SRC)/' $(LP_SRC)/design.json
+	touch $@
+
+lp-%: $(LP_SOURCE_STAMP)
+	$(MAKE) --no-print-directory $(G125LP_SETTINGS) RTL_FILES="$$(ls $(LP_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" $*
+
+# Release 2.1's design description: release 2.0's, from the low-power copy.
+G125LP_DESIGN := $(G125LP_BUILD)/design.json
+
+lp-design: $(LP_SOURCE_STAMP)
+	python3 scripts/grade_design.py --base $(LP_SRC)/design.json --period 8.00 --config flow/config_125.mk \
+	  --sdc constraints/func_125.sdc --out $(G125LP_DESIGN)
+
+# POWER WINDOWS
+# The workload run at 8.00 ns with a probe bound into the bench (scripts/power_window_probe.sv)
+# prints the times of the block and idle windows, which must be those of the window
+# configurations that the sign-off's power check runs with.
+LP_WINDOW_DIR := $(G125LP_BUILD)/windows
+LP_BENCH = $(MAKE) --no-print-directory -f $(LP_SRC)/tb/Makefile TB_DIR=$(LP_SRC)/tb CASES=$(LP_SRC)/tests/cases
+
+.PHONY: lp-check-power-windows
+lp-check-power-windows: $(LP_SOURCE_STAMP)
+	rm -f $(LP_WINDOW_DIR)/workload.log
+	-$(LP_BENCH) DESIGN_JSON=$(LP_SRC)/design.json BENCH_DIR=$(LP_WINDOW_DIR) PERIOD=8.00 RUNS=workload \
+	  CHECK_FILES="$(LP_SRC)/tb/tdfe_rls_recursion_check.sv scripts/power_window_probe.sv" verilator > /dev/null
+	@$(call own_check,g125lp power_windows,python3 scripts/check_power_windows.py --log $(LP_WINDOW_DIR)/workload.log \
+	  --block signoff/lofoten_tdfe_125lp_block.toml --idle signoff/lofoten_tdfe_125lp_idle.toml)
+
+# DECAP CAPACITANCE
+# The kit's decap cells in an AC run of their transistor netlists, for the integration notes.
+.PHONY: decap-capacitance
+decap-capacitance:
+	mkdir -p $(BUILD)/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(BUILD)/decap/
+	cp scripts/decap_capacitance.sp $(BUILD)/decap/
+	cd $(BUILD)/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1
+	grep -E "^c[48] = [0-9.e+-]+$$" $(BUILD)/decap/decap_capacitance.log | tee $(BUILD)/decap/capacitance.txt
+	test "$$(wc -l < $(BUILD)/decap/capacitance.txt)" = 2
+
+# RELEASE 2.1 OWN CHECKS
+# Release 2.0's own checks on release 2.1's layout (each by the low-power make), the RTL checks on
+# the low-power copy at 8.00 ns, the power windows, and the same pins as release 1.0's.
+.PHONY: lp-own-checks lp-check-four-state lp-check-rls-recursion lp-check-same-pins lp-check-global-route
+LP_OWN_CHECKS := lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
+  lp-check-clocks lp-check-hold-area lp-check-global-route lp-check-same-pins lp-check-four-state \
+  lp-check-rls-recursion lp-check-power-windows
+LP_FLOW := $(abspath $(G125LP_BUILD)/flow)
+LP_RESULTS := $(LP_FLOW)/results/ihp-sg13g2/lofoten_tdfe/lowpower
+LP_BENCH_DIR := $(G125LP_BUILD)/tb
+LP_COMPARE_DIR := $(G125LP_BUILD)/compare
+
+lp-own-checks: $(LP_OWN_CHECKS)
+
+lp-check-four-state: $(LP_SOURCE_STAMP)
+	@$(call own_check,g125lp four_state,PERIOD=8.00 scripts/four_state_check.sh \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["files"]))'))
+
+lp-check-rls-recursion: lp-design
+	@$(call own_check,g125lp rls_recursion,$(LP_BENCH) DESIGN_JSON=$(G125LP_DESIGN) BENCH_DIR=$(LP_BENCH_DIR) PERIOD=8.00 \
+	  verilator && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(LP_BENCH_DIR)/workload.log)
+
+lp-check-global-route: lp-global-route
+	@$(call own_check,g125lp global_route,python3 scripts/check_global_route.py \
+	  $(LP_FLOW)/logs/ihp-sg13g2/lofoten_tdfe/lowpower/5_1_grt.log)
+
+lp-check-same-pins: lp-finish $(FINISH_STAMP)
+	@mkdir -p $(LP_COMPARE_DIR)
+	@$(call own_check,g125lp same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
+	  --pins doc/interface.rst --out $(LP_COMPARE_DIR)/bond_map_release.rst \
+	  && python3 scripts/bond_map.py --def $(LP_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
+	    --out $(LP_COMPARE_DIR)/bond_map_g125lp.rst \
+	  && grep '^   [0-9]' $(LP_COMPARE_DIR)/bond_map_release.rst > $(LP_COMPARE_DIR)/pins_release.txt \
+	  && grep '^   [0-9]' $(LP_COMPARE_DIR)/bond_map_g125lp.rst > $(LP_COMPARE_DIR)/pins_g125lp.txt \
+	  && test "$$(wc -l < $(LP_COMPARE_DIR)/pins_g125lp.txt)" = 56 \
+	  && diff $(LP_COMPARE_DIR)/pins_release.txt $(LP_COMPARE_DIR)/pins_g125lp.txt)
+
+# The hand-off views of release 2.1 from its routed database, each read back, in build/handoff_g125lp.
+.PHONY: lp-handoff
+lp-handoff: lp-chip-gds lp-route-report
+	$(MAKE) --no-print-directory handoff-views handoff-cases HANDOFF_DIR=$(BUILD)/handoff_g125lp \
+	  HANDOFF_WORK=$(LP_FLOW)/handoff HANDOFF_DB=$(LP_RESULTS)/6_final.odb HANDOFF_DEF=$(LP_RESULTS)/6_final.def \
+	  HANDOFF_NETLIST=$(LP_RESULTS)/6_final.v HANDOFF_GDS=$(LP_FLOW)/lofoten_tdfe.gds \
+	  HANDOFF_SPEF_DIR=$(LP_RESULTS)/corners HANDOFF_FUNC=constraints/func_125.sdc
+
+# STAGE POWER ESTIMATE
+# A stage's database at the typical corner with the pin activity of an earlier workload run
+# (ACTIVITY_FILE, a sign-off run's activity/activity.tcl), to judge a change before routing;
+# for release 2.1, make lp-power-estimate STAGE=4_cts ACTIVITY_FILE=...
+STAGE ?= 5_1_grt
+.PHONY: power-estimate
+power-estimate:
+	test -f "$(ACTIVITY_FILE)" || { echo "ACTIVITY_FILE names no activity file"; exit 1; }
+	DB_FILE=$(ROUTE_RESULTS)/$(STAGE).odb MODE_SDC=$(FUNC_SDC) ACTIVITY_FILE=$(ACTIVITY_FILE) \
+	  REPORT_FILE=$(ROUTE_REPORTS)/power_$(STAGE).json $(PNR_EXE) -threads 4 -exit flow/power_estimate.tcl \
+	  > $(ROUTE_REPORTS)/power_$(STAGE).log 2>&1 || { tail -20 $(ROUTE_REPORTS)/power_$(STAGE).log; exit 1; }
+	grep -E "^(ACTIVITY|Sequential|Combinational|Clock|Macro|Pad|Total) " $(ROUTE_REPORTS)/power_$(STAGE).log

@@ -1,9 +1,16 @@
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+# Power recovery sees the slow corner alone: with both corners loaded it took back every step.
+if {$::env(REPAIR) eq "power"} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+} else {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
 }
 read_db $::env(DB_FILE)
 set ::clock_tree_built 1
@@ -74,6 +81,10 @@ switch $::env(REPAIR) {
   both {
     repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
+  power {
+    # Cells on paths with more setup slack than the margin are taken down in size.
+    repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN) -verbose
+  }
   scan_out {
     # Setup in shift on the scan outputs alone: the repair would otherwise size the functional
     # logic, which shift leaves untimed, for area.
@@ -100,5 +111,7 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -corner slow
+if {$::env(REPAIR) ne "power"} {
+  report_checks -path_delay max -corner slow
+}
 write_db $::env(OUT_DB_FILE)

@@ -19,6 +19,31 @@ foreach {mux_name net_name} $::test_clock_inputs {
   }
 }
 
+# IO_CLK TREE
+# Where the release sets IO_CLOCK_BUFFER, every buffer of the io_clk tree behind its mux takes that
+# cell, so that a tree built from smaller cells for power keeps release 2.0's io_clk buffers,
+# which hold the input capture registers under the 2.0 ns insertion cap.
+if {[info exists ::env(IO_CLOCK_BUFFER)]} {
+  set io_master [[ord::get_db] findMaster $::env(IO_CLOCK_BUFFER)]
+  set nets [list [[[$block findInst u_io_clk_mux.u_cell] findITerm X] getNet]]
+  set swapped 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        if {[$inst getMaster] ne $io_master} {
+          $inst swapMaster $io_master
+          incr swapped
+        }
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  utl::info FLW 955 "io_clk tree: $swapped buffers now $::env(IO_CLOCK_BUFFER)"
+}
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
@@ -101,6 +126,12 @@ if {[info exists ::env(SRAM_BRANCHES)] && $::env(SRAM_BRANCHES)} {
 # then placed beside that net's driver, so that it gets no long clock wire; its scan wires, timed
 # at the shift clock's 40 ns, grow instead.
 set relocate_after [expr {[info exists ::env(LATCH_RELOCATE)] ? $::env(LATCH_RELOCATE) : ""}]
+# Where the release sets LATCH_SHARED_LEAF, a latch that shares its leaf net with other sinks is
+# taken off it too, and the leaf buffer stays for them. With CLOCK_ROOM_BUFFER, a near net that is
+# best for the latch but already drives the fanout limit of 8 gets room: two of its loads go
+# behind a new buffer.
+set shared_leaf [expr {[info exists ::env(LATCH_SHARED_LEAF)] && $::env(LATCH_SHARED_LEAF)}]
+set room_buffer [expr {[info exists ::env(CLOCK_ROOM_BUFFER)] && $::env(CLOCK_ROOM_BUFFER)}]
 proc ::net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -153,7 +184,8 @@ foreach latch $latches {
   set leaf_net [$gate getNet]
   set leaf_buffer [[net_driver $leaf_net] getInst]
   set register [launching_register [[$latch findITerm D] getNet]]
-  if {$register eq "NULL" || [llength [$leaf_net getITerms]] != 2 || [$leaf_buffer findITerm A] eq "NULL"} {
+  set alone [expr {[llength [$leaf_net getITerms]] == 2}]
+  if {$register eq "NULL" || (!$alone && !$shared_leaf) || [$leaf_buffer findITerm A] eq "NULL"} {
     utl::warn FLW 944 "$latch_name: not alone behind a leaf buffer or no register before it, left in place"
     continue
   }
@@ -208,10 +240,22 @@ foreach latch $latches {
     continue
   }
 
+  if {$room_buffer && [llength [$best_net getITerms]] > 8} {
+    set loads {}
+    foreach iterm [$best_net getITerms] {
+      if {[$iterm isInputSignal] && [llength $loads] < 2} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set room [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name latch_room -net_name latch_room]
+    utl::info FLW 953 "[$best_net getName] full: two loads behind [get_full_name $room] for $latch_name"
+  }
   $gate disconnect
   $gate connect $best_net
-  odb::dbInst_destroy $leaf_buffer
-  odb::dbNet_destroy $leaf_net
+  if {$alone} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
   if {$relocated} {
     lassign [[[net_driver $best_net] getInst] getLocation] x y
     $latch setLocation $x $y

@@ -126,11 +126,27 @@ foreach macro $macros {
     }
   }
   set gates [sram_gates_above [lindex $old_nets 0]]
-  # Up the branch while the net has no room for the macro's clock pins
+  # Up the branch while the net has no room for the macro's clock pins. Where the release sets
+  # CLOCK_ROOM_BUFFER and no net up to the gate has room, loads of the first net go behind a new
+  # buffer until it has.
+  set room_buffer [expr {[info exists ::env(CLOCK_ROOM_BUFFER)] && $::env(CLOCK_ROOM_BUFFER)}]
+  set first_branch $branch
   while {[sram_loads $branch] + [llength $clock_iterms] > 8} {
     set driver [sram_net_driver $branch]
     if {$driver eq "NULL" || ![sram_is_buffer [$driver getInst]]} {
-      utl::error FLW 948 "$macro_name: no net with room for its clock pins above [$register getName]"
+      if {!$room_buffer} {
+        utl::error FLW 948 "$macro_name: no net with room for its clock pins above [$register getName]"
+      }
+      set branch $first_branch
+      set loads {}
+      foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal] && [llength $loads] < [sram_loads $branch] + [llength $clock_iterms] - 7} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set room [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_room -net_name sram_room]
+      utl::info FLW 954 "$macro_name: [llength $loads] loads of [$branch getName] behind [get_full_name $room]"
+      break
     }
     set branch [[[$driver getInst] findITerm A] getNet]
   }
