@@ -1228,3 +1228,48 @@ power-estimate:
 	  REPORT_FILE=$(ROUTE_REPORTS)/power_$(STAGE).json $(PNR_EXE) -threads 4 -exit flow/power_estimate.tcl \
 	  > $(ROUTE_REPORTS)/power_$(STAGE).log 2>&1 || { tail -20 $(ROUTE_REPORTS)/power_$(STAGE).log; exit 1; }
 	grep -E "^(ACTIVITY|Sequential|Combinational|Clock|Macro|Pad|Total) " $(ROUTE_REPORTS)/power_$(STAGE).log
+
+# CLOCK GATING CHOICE
+# The enable duty of every register group in the workload run of release 2.1's RTL
+# (scripts/enable_duty.py, about 8 minutes), and from it lowpower/clock_gating.txt, which is
+# committed: each enable group of eight bits or more gets a gate where 0.025 N (1 - d) exceeds
+# 0.022 + 0.018 d pJ a cycle in the block window. Names that match no flop of release 2.0's
+# synthesis are left out. From a minimum of four bits down, synthesis split the wide sets too,
+# into 1,493 gates for 6,740 bits against release 2.0's 810 for 6,407, which costs more at the
+# gates' clock pins than the new bits save; eight gave 859 gates for 6,683 bits.
+LP_DUTY_DIR := $(G125LP_BUILD)/duty
+
+.PHONY: lp-gating-choice
+lp-gating-choice: $(LP_SOURCE_STAMP) g125-synth
+	python3 scripts/enable_duty.py --design $(LP_SRC)/design.json --cases $(LP_SRC)/tests/cases --out $(LP_DUTY_DIR)
+	python3 scripts/gating_choice.py --table $(LP_DUTY_DIR)/enable_duty.tsv --min-width 8 \
+	  --netlist $(G125_BUILD)/synth/lofoten_tdfe.v --out lowpower/clock_gating.txt
+
+# POWER BY GROUP AND UNIT
+# The power report of a sign-off run and its windows (scripts/power_report.py): by group (clock
+# tree, registers, logic, macros, pads, leakage) and by unit, the registers behind a gate or a
+# multiplexer, and the enables' duty, with the packet mean of the two windows.
+POWER_REPORT_DIR := $(BUILD)/power_report
+
+.PHONY: g125-power-report lp-power-report
+g125-power-report:
+	mkdir -p $(POWER_REPORT_DIR)
+	python3 scripts/power_report.py --run whole=$(BUILD)/signoff/g125 --run block=$(BUILD)/signoff/g125_block \
+	  --run idle=$(BUILD)/signoff/g125_idle --netlist $(G125_RESULTS)/6_final.v \
+	  --out $(POWER_REPORT_DIR)/release_2.0.rst --tsv $(POWER_REPORT_DIR)/release_2.0.tsv
+
+lp-power-report:
+	mkdir -p $(POWER_REPORT_DIR)
+	python3 scripts/power_report.py --run whole=$(BUILD)/signoff/g125lp --run block=$(BUILD)/signoff/g125lp_block \
+	  --run idle=$(BUILD)/signoff/g125lp_idle --netlist $(LP_RESULTS)/6_final.v \
+	  --out $(POWER_REPORT_DIR)/release_2.1.rst --tsv $(POWER_REPORT_DIR)/release_2.1.tsv
+
+# The power checks' bad cases, each of which must fail.
+.PHONY: lp-check-own-cases
+lp-check-own-cases: lp-check-power-windows
+	! python3 scripts/check_power_windows.py --log $(LP_WINDOW_DIR)/workload.log \
+	  --block tests/cases/power_window_shifted.toml --idle signoff/lofoten_tdfe_125lp_idle.toml
+	! python3 scripts/gating_choice.py --table tests/cases/gating_choice_bad_table.tsv --out $(G125LP_BUILD)/gating_bad.txt
+	! python3 scripts/power_report.py --run whole=tests/cases/power_report_truncated \
+	  --netlist tests/cases/power_report_truncated/netlist.v --clock core_clk \
+	  --out $(G125LP_BUILD)/power_report_bad.rst --tsv $(G125LP_BUILD)/power_report_bad.tsv
