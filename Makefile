@@ -1112,7 +1112,7 @@ G125LP_BUILD := $(BUILD)/g125lp
 LP_SRC := $(G125LP_BUILD)/src
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
 LP_SOURCE_STAMP := $(G125LP_BUILD)/stamp.source.$(call hash_of,$(LP_PATCHES),$(ECO_SOURCE_STAMP) $(LP_PATCHES))
-G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl
+G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl flow/branch_balance.tcl
 G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
   ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
   SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125_FLOORPLAN)" \
@@ -1236,13 +1236,16 @@ power-estimate:
 # 0.022 + 0.018 d pJ a cycle in the block window. Names that match no flop of release 2.0's
 # synthesis are left out. From a minimum of four bits down, synthesis split the wide sets too,
 # into 1,493 gates for 6,740 bits against release 2.0's 810 for 6,407, which costs more at the
-# gates' clock pins than the new bits save; eight gave 859 gates for 6,683 bits.
+# gates' clock pins than the new bits save; eight gave 859 gates for 6,683 bits. The io_clk and
+# spi_clk registers keep release 2.0's ungated trees: gates on io_clk put its input capture
+# registers at 2.04 to 2.12 ns, over the 2.0 ns cap.
 LP_DUTY_DIR := $(G125LP_BUILD)/duty
 
 .PHONY: lp-gating-choice
 lp-gating-choice: $(LP_SOURCE_STAMP) g125-synth
 	python3 scripts/enable_duty.py --design $(LP_SRC)/design.json --cases $(LP_SRC)/tests/cases --out $(LP_DUTY_DIR)
 	python3 scripts/gating_choice.py --table $(LP_DUTY_DIR)/enable_duty.tsv --min-width 8 \
+	  --ungated-clock io_clk_mux --ungated-clock spi_clk_mux \
 	  --netlist $(G125_BUILD)/synth/lofoten_tdfe.v --out lowpower/clock_gating.txt
 
 # POWER BY GROUP AND UNIT
@@ -1273,3 +1276,28 @@ lp-check-own-cases: lp-check-power-windows
 	! python3 scripts/power_report.py --run whole=tests/cases/power_report_truncated \
 	  --netlist tests/cases/power_report_truncated/netlist.v --clock core_clk \
 	  --out $(G125LP_BUILD)/power_report_bad.rst --tsv $(G125LP_BUILD)/power_report_bad.tsv
+
+# IDLE GATES
+# Every bench run of release 1.1's RTL at 8.00 ns with scripts/idle_gate_check.sv bound into it:
+# at each core_clk edge at which one of lowpower/rtl.patch's new gates would be shut, no register
+# behind it may change. Each run must pass and print one PASS line per gate; the wrong-enable case
+# must fail.
+LP_IDLE_DIR := $(G125LP_BUILD)/idle_gates
+LP_IDLE_GATES := u_cg_seq u_cg_sic u_cg_llr_out u_cg_regs
+LP_IDLE_RUNS := workload stalls spi resets resets_soft resets_sweep errors limits sram_reset llr_clamp test_mode
+
+.PHONY: lp-check-idle-gates lp-check-idle-gates-case
+lp-check-idle-gates: $(ECO_SOURCE_STAMP)
+	rm -f $(LP_IDLE_DIR)/*.log
+	-$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(LP_IDLE_DIR) PERIOD=8.00 BUILD_JOBS=4 \
+	  CHECK_FILES="$(ECO_SRC)/tb/tdfe_rls_recursion_check.sv scripts/idle_gate_check.sv" verilator > /dev/null
+	@$(call own_check,g125lp idle_gates,for run in $(LP_IDLE_RUNS); do \
+	  log=$(LP_IDLE_DIR)/$$run.log; grep -qx "BENCH PASS" $$log && ! grep -q "IDLE GATE CHECK FAIL" $$log \
+	  && for gate in $(LP_IDLE_GATES); do grep -q "^- IDLE GATE CHECK PASS $$gate:" $$log || exit 1; done || exit 1; \
+	done)
+
+lp-check-idle-gates-case: lp-check-idle-gates
+	-$(LP_IDLE_DIR)/obj/Vlofoten_tdfe_tb $$(cat tests/cases/idle_gate_wrong_enable.args) +cases=$(ECO_SRC)/tests/cases \
+	  +period_ns=8.00 > $(LP_IDLE_DIR)/wrong_enable.log 2>&1
+	grep -m1 "IDLE GATE CHECK FAIL u_cg_regs" $(LP_IDLE_DIR)/wrong_enable.log
+	! grep -qx "BENCH PASS" $(LP_IDLE_DIR)/wrong_enable.log

@@ -422,3 +422,43 @@ Its constraints follow from the rules above, applied to the new period, not copi
 With 1,007 core_clk cycles a symbol at two lanes (the bench at 8.00 ns), a block of four passes takes 2,048 x 1,007 x 8.00 ns, about 16.5 ms. The RLS recursion keeps its 24 cycles: no stage is added.
 
 The SRAM reads are the longest paths at 8.00 ns: the 2P macro's read (6.56 to 6.69 ns from the clock pin at the slow corner) is about 0.17 ns slower than the 1P macro's. In release 2.0's tree each SRAM's clock pins hang on the net that feeds its read-data registers' clock gate, so that macro and registers share the tree down to the last buffers and little of the 5% derate falls on the part they do not share. Buffers between that net and the macro then set how far the macro is clocked ahead of its registers: 0.17 ns for u_p0 and u_p1, 0.05 ns for the 1P macros, never behind them. The macro inputs give up that advance easily, since their data and address pins have negative setup and each comes from a register through at most one gate, and it adds to hold at those inputs. Lockup latches, which open on the falling edge, hang as near their launching registers' arrival as the tree allows, so that the skew over every sink, latches included, stays within 0.6 ns in every mode.
+
+Low-power build (release 2.1)
+-----------------------------
+
+Release 2.1 is a low-power build of release 2.0: the same function, clocks, constraints, package, pins, outline, SRAMs, modes and scan chains, laid out anew to draw less power for the same work. It replaces release 2.0 as the 125 MHz part, and release 2.0 remains buildable byte for byte. Its RTL is release 1.1's with lowpower/rtl.patch applied to the copy, as ECO 1's patch is applied to release 1.0's RTL.
+
+Power is judged over the workload run and over a packet. In use a block takes 16.5 ms of each 100 ms packet and the chip idles for the rest, so the packet mean is 0.165 of the power in the block window (the frame's first sample byte to DONE) plus 0.835 of the power in the idle window (the SPI read-out of 616 memory words after DONE). Both windows are measured by the sign-off's power check on the workload run's activity, at the times the workload run gives (block 22.2 us to 16.895 ms, idle to 22.610 ms).
+
+Idle clock gates
+~~~~~~~~~~~~~~~~
+
+Four unit clock gates stop registers that have no work while the sequencer is idle. Each is a tdfe_clock_gate with scan_en as its test enable, and each is held open while its domain is in reset. No register takes a different value at any edge, so the ports, registers, resets and interrupt behave as in releases 1.1 and 2.0, and the RLS recursion keeps its 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open while
+   * - u_cg_seq
+     - the sequencer, but accept_frame and tap_delay_read
+     - the state is not IDLE, block_done, load_started, rst_ctl
+   * - u_cg_sic
+     - the combiner
+     - the sequencer is not idle, the loader is busy, the reset handshake runs, rst_ctl
+   * - u_cg_llr_out
+     - the core_clk side of the LLR output FIFO
+     - the sequencer is not idle, the reset handshake runs, rst_ctl
+   * - u_cg_regs
+     - the register file, but its toggle synchronizer
+     - an SPI access, an overrun, drop or short-frame event, pass_done, block_done, soft_done, a soft reset start on either clock, a memory window read in flight, irq_level not yet following its inputs, rst_chip
+
+accept_frame follows CTRL.ENABLE and tap_delay_read follows the memory window while idle, so both stay on core_clk, as does the register file's toggle synchronizer, so that an SPI access is seen, and opens the gate, while it is shut. A frame start with CTRL.ENABLE just cleared copies LLR_SCALE into the combiner's operands while the sequencer stays idle, and the combiner's product_kind moves on the first edge after a reset, so u_cg_sic's load and reset terms are needed. The SRAMs keep their clocks: a macro clocked without an access takes no power in its model.
+
+Clock gating, tree and sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gates every register enable of eight bits or more whose gate saves power at its duty in the workload's block window. A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ in each open cycle, and saves about 0.025 pJ a cycle at each flop clock pin that it stops (typical corner), so a gate over N flops with enable duty d pays while 0.025 N (1 - d) exceeds 0.022 + 0.018 d. The io_clk and spi_clk registers stay without gates, as in release 2.0, since a gate on io_clk adds a level ahead of the input capture registers, whose insertion is capped at 2.0 ns.
+
+The clock tree is built from 2x to 16x buffers at a slew aim of 0.3 ns at the registers, where release 2.0 used 16x buffers throughout. io_clk keeps 16x buffers. Branches of core_clk that the tree leaves more than 0.12 ns ahead of the latest get delay buffers, and each SRAM then shares its read-data registers' branch with the advance of release 2.0. After the tree's repairs, cells on paths with more than 0.3 ns of setup slack are taken down in size. The rows are filled with the kit's decap cells where they fit, before detailed routing.

@@ -55,6 +55,12 @@ set_clock_uncertainty -hold 0.15 [get_pins u_core.*.u_sram/?_CLK]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BRANCH BALANCE
+# Where the release asks for it, early branches of core_clk get delay buffers (flow/branch_balance.tcl).
+if {[info exists ::env(CLOCK_BRANCH_BALANCE)]} {
+  source $::env(PROJECT_DIR)/flow/branch_balance.tcl
+}
+
 # TEST CLOCK DELAY
 # In the test modes the io_clk and spi_clk trees hang from the core_clk pad behind their muxes and
 # came in 1.3 ns before the core tree's registers. That broke the port skew of the test modes and

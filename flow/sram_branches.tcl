@@ -169,7 +169,21 @@ foreach macro $macros {
       odb::dbNet_destroy $old
     }
   }
-  lappend moves $macro_name $wrapper [$branch getName] $before $registers_before
+  # Where the release sets SRAM_DELAY_AT_BRANCH, a first buffer goes between the branch and the
+  # macro at once, beside the branch net's driver, so that the long wire to the macro hangs on that
+  # buffer, an 8x one, since a 2x one put u_snapshot 0.33 ns behind its registers. Without it the
+  # wire sat on the branch net while the other macros were tuned: on u_cg_rls's output it made the
+  # whole RLS branch 0.48 ns later. The buffer is not counted below.
+  set isolation ""
+  if {[info exists ::env(SRAM_DELAY_AT_BRANCH)] && $::env(SRAM_DELAY_AT_BRANCH)} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro_name/?_CLK] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay]
+    set_dont_touch $buffer
+    lassign [[[sram_net_driver $branch] getInst] getLocation] x y
+    [$block findInst [get_full_name $buffer]] setLocation $x $y
+    set isolation [get_full_name $buffer]
+  }
+  lappend moves $macro_name $wrapper [$branch getName] $before $registers_before $isolation
 }
 
 estimate_parasitics -placement
@@ -179,13 +193,22 @@ proc ::sram_advance {macro_name wrapper} {
   return [expr {[sram_mean_arrival $register_pins] - [sram_mean_arrival [get_pins $macro_name/?_CLK]]}]
 }
 
-foreach {macro_name wrapper branch_name before registers_before} $moves {
+foreach {macro_name wrapper branch_name before registers_before isolation} $moves {
   if {[regexp {\.u_p[01]\.} $macro_name]} {
     set target $::env(SRAM_ADVANCE_2P)
   } else {
     set target $::env(SRAM_ADVANCE_1P)
   }
   set advance [sram_advance $macro_name $wrapper]
+  # A macro that the first buffer leaves behind its registers gets a 16x one there.
+  if {$isolation ne "" && $advance < 0.0} {
+    set db_isolation [[ord::get_db_block] findInst $isolation]
+    $db_isolation setDoNotTouch 0
+    $db_isolation swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    $db_isolation setDoNotTouch 1
+    estimate_parasitics -placement
+    set advance [sram_advance $macro_name $wrapper]
+  }
   set buffers 0
   while {$advance - $target > 0.05 && $buffers < 8} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $macro_name/?_CLK] \

@@ -105,9 +105,11 @@ def saving_mw(group, window):
     return saving_pj(group["bits"], duty) * CLOCK_HZ * group[f"{window}_activity"] * 1e-9
 
 
-def choose(group, min_width):
+def choose(group, min_width, ungated_clocks):
     """Reason for no gate, or None. A clock that stands still in the block window (the SPI clock)
     is judged on the idle window instead, the only one in which its gate costs or saves anything."""
+    if group["clock"] in ungated_clocks:
+        return f"on {group['clock']}, whose tree stays without gates"
     if group["bits"] < min_width:
         return f"fewer than {min_width} bits"
     duty = group["block_duty_own"]
@@ -166,6 +168,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", required=True, help="enable duty table (enable_duty.tsv)")
     parser.add_argument("--min-width", type=int, default=2, help="fewest bits that get a gate")
+    parser.add_argument("--ungated-clock", action="append", default=[],
+                        help="a clock net of the table whose registers get no gate (repeatable)")
     parser.add_argument("--out", required=True, help="synthesis gating file to write")
     parser.add_argument("--netlist", help="a synthesized netlist; names that match no flop in it are left out")
     args = parser.parse_args()
@@ -178,7 +182,7 @@ def main():
     for group in groups:
         if not group["enable"]:
             continue
-        reason = choose(group, args.min_width)
+        reason = choose(group, args.min_width, args.ungated_clock)
         if reason:
             rejected[group["group"]] = reason
         else:
@@ -227,7 +231,8 @@ def main():
     if split:
         print(f"{split} registers have both gated and ungated enable bits; their ungated elements or bits "
               f"are listed by index")
-    rule = (f"no gate where N < {args.min_width} or {FLOP_ENERGY} N (1 - d) <= {GATE_ENERGY} + {OPEN_ENERGY} d, "
+    kept = "".join(f"{clock}, " for clock in args.ungated_clock)
+    rule = (f"no gate on {kept}nor where N < {args.min_width} or {FLOP_ENERGY} N (1 - d) <= {GATE_ENERGY} + {OPEN_ENERGY} d, "
             f"with N the bits of an enable group and d its block window enable duty per own clock edge "
             f"(the idle window's where its clock stands still in the block window)")
     if args.netlist:
