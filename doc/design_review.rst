@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. Case G-3 came from the first run of the three-release sign-off. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. Case G-3 came from the first run of the three-release sign-off. Cases P-1 to P-5 came from a review of the plan's section on the low-power build (release 2.1), case LP-1 from working its RTL patch through the interface document, and case LP-2 from the first sign-off of a release 2.1 layout. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - make signoff runs releases 2.0 and 1.0 side by side with 7 jobs each and starts release 1.1 when either has ended.
      - make signoff of 05:21 on 2026-12-26 on a clean clone of commit 287ba6b: the two runs side by side peaked at 45,560 of 48,327 MiB, nothing was killed, and the three verdicts came after 309 minutes (the record of the three releases' sign-off).
+   * - P-1
+     - The sign-off's power check averages the whole workload run, in which the block is 16.5 ms (73%) and the idle SPI read-out 5.7 ms (25%), while in use the chip works 16.5 ms of each 100 ms packet. 1 mW saved while working lowers the whole-run figure by 0.73 mW but the packet mean by 0.17 mW, so a saving made only in the block can meet 39.5 mW and save under 10% of a packet's energy.
+     - serious
+     - Power is judged two ways: the whole-run goal and the packet mean, 0.165 of the block window's power and 0.835 of the idle window's, each 10% below release 2.0's. Idle power is taken first.
+     - The sign-off's power check in each window (signoff/lofoten_tdfe_125_block.toml, _idle.toml and the same for release 2.1, window times checked by make lp-check-power-windows). Release 2.0: 58.611 mW in the block, 7.848 mW idle, packet mean 16.224 mW (runs of 12:51 and 12:54 on 2026-12-26, the record of the low-power baseline).
+   * - P-2
+     - Skew over every sink is met only because the latch mover takes each lockup latch up its branch, which it does only from a leaf of its own and onto a net with room, and the SRAM branch script needs a net with room for a P memory's two clock pins. A tree with the fewest levels fills its nets, and latches left on shared leaves gave 0.67 to 0.79 ns.
+     - serious
+     - The latch mover takes a latch off a shared leaf, and either script adds a buffer where no net on the branch has room (flow/post_cts.tcl, flow/sram_branches.tcl, set by flow/route_125lp.mk only).
+     - The clock report of every release 2.1 layout in every mode at both corners (the record of the low-power layouts), and the P reads' setup in its sign-off.
+   * - P-3
+     - The synthesis script fixed the gating at 16 bits and the shared route file set the clock buffers for every release, so a change for release 2.1 would change releases 1.0, 1.1 and 2.0. With the library's own buffer choice the io_clk input capture flops came in at 2.17 ns against 2.0 ns.
+     - minor
+     - The gating choice is a file given to the synthesis script, without which it gates as release 1.0 does; release 2.1's tree settings sit in flow/route_125lp.mk, and io_clk keeps 16x buffers.
+     - Release 2.0 rebuilt byte for byte from the scripts of commit 623b784 (13:12 on 2026-12-26, build/g125 against runs/release-2.0.sha256); the release database checks of make signoff; io_clk insertion in release 2.1's clock report.
+   * - P-4
+     - A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ per open cycle, a scan flop's clock pin about 0.025 pJ. A gate breaks even at 66% duty over 4 bits and 82% over 8 bits, so a gate on a register enabled through both sweeps adds power.
+     - minor
+     - Each new gate is chosen from its enable's duty in the block window (scripts/enable_duty.py and scripts/gating_choice.py): 8 bits and up, below the break-even duty, and none on io_clk or spi_clk.
+     - The power report by unit before and after, in both windows (make g125-power-report, make lp-power-report).
+   * - P-5
+     - Decap cells over release 2.0's 1.04 mm2 of free rows leak about 0.065 mW at the typical corner, three times the present leakage.
+     - minor
+     - The budget counts it; decaps go in before detailed routing (flow/pre_drt_lowpower.tcl).
+     - Leakage in the sign-off's power figures of release 2.1, and its DRC and LVS.
+   * - LP-1
+     - Idle after DONE, the host enables IRQ_STATUS.DONE while the bit is already set. irq_level follows one edge after the write, by which time a register-file gate that opens only for accesses has shut, so irq stays low until the next SPI frame. Without block_done in u_cg_seq's enable, block_done stays high and BLOCKS_DONE counts every cycle.
+     - serious
+     - Each new enable lists every condition under which a register behind its gate changes, irq_level's lag included. Registers that follow live inputs while idle stay on core_clk.
+     - make lp-check-idle-gates: scripts/idle_gate_check.sv bound into release 1.1's RTL over every bench run at 8.00 ns, no register behind a shut gate changes (u_cg_regs shut at 2,822,104 edges of the workload run); make lp-check-idle-gates-case fails on tests/cases/idle_gate_wrong_enable.args. 18 of the enables' 23 terms fail a run when left out; the other five rest on reasoning (the record of the low-power layouts). The patched bench passes every run at 8.00 ns.
