@@ -124,8 +124,11 @@ for {set round 1} {$round <= 8} {incr round} {
   if {[llength $early] == 0} {
     break
   }
+  # A gate's clock pin takes a 2x buffer; the registers of a leaf net take an 8x one, since a 2x
+  # one gave their clock pins 0.24 ns edges at the typical corner.
   foreach entry $early {
-    set delay [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $entry -buffer_name branch_delay \
+    set cell [expr {[llength $entry] == 1 && [string match *lgcp* [get_property [get_cells -of_objects $entry] ref_name]] ? "sg13g2_buf_2" : "sg13g2_buf_8"}]
+    set delay [insert_buffer -buffer_cell $cell -load_pins $entry -buffer_name branch_delay \
       -net_name branch_delay]
     set_dont_touch $delay
     incr added
