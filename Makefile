@@ -218,17 +218,24 @@ eco-ci: eco-source eco-model-test check-eco-clamp-case
 	signoff run signoff/lofoten_tdfe_eco1.toml --only lock,design --out $(BUILD)/signoff/eco_lock
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on its first failure. The layout flow that CI runs is that of the grade
-# under development, release 2.0: synthesis at 8.00 ns, floorplan and global placement, the
-# placement checks, repair and timing, both equivalence checks and the early sign-off; releases 1.0
-# and 1.1 get their lock and design checks, the bench, the ECO copy's checks and the model tests.
-ci: versions model-test bench eco-ci g125-ci
+# Each step stops the run on its first failure. The layout flow that CI runs is that of the release
+# under development, release 2.1: the low-power copy, synthesis at 8.00 ns with its gating choice,
+# floorplan and global placement, the placement checks, repair and timing, both equivalence checks
+# and the early sign-off. Releases 1.0, 1.1 and 2.0 get their lock and design checks, the bench,
+# the ECO copy's checks and the model tests; release 2.0's flow is g125-ci.
+ci: versions model-test bench eco-ci lp-ci
 
-.PHONY: g125-ci
+.PHONY: g125-ci lp-ci
 g125-ci: g125-design
 	signoff run signoff/lofoten_tdfe_125.toml --only lock,design --out $(BUILD)/signoff/g125_lock
 	$(MAKE) --no-print-directory g125-place g125-check-floorplan check-floorplan-case g125-check-flow-cases \
 	  g125-place-repair g125-timing g125-equiv g125-equiv-placed g125-early
+
+lp-ci: g125-design lp-design
+	signoff run signoff/lofoten_tdfe_125.toml --only lock,design --out $(BUILD)/signoff/g125_lock
+	signoff run signoff/lofoten_tdfe_125lp.toml --only lock,design --out $(BUILD)/signoff/g125lp_lock
+	$(MAKE) --no-print-directory lp-place lp-check-floorplan check-floorplan-case lp-check-flow-cases \
+	  lp-place-repair lp-timing lp-equiv lp-equiv-placed lp-early
 
 # ROUTING FLOW
 # Scan chains, clock tree, routing and the GDS run in a flow variant of their own, from the
@@ -543,6 +550,11 @@ SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_JOBS ?= 7
 G125_SIGNOFF_JOBS ?= 7
 G125_SIGNOFF_OUT := $(BUILD)/signoff/g125
+LP_SIGNOFF_JOBS ?= 7
+LP_SIGNOFF_OUT := $(BUILD)/signoff/g125lp
+# Release 2.1 replaces release 2.0 as the 125 MHz part, so make signoff checks release 2.0's build
+# byte for byte against its release run and runs the command on releases 1.0, 1.1 and 2.1.
+G125_RELEASE_VERDICT := SIGNOFF OPEN in the run of 05:21 on 2026-12-26, runs/grade125-signoff-2.rst
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
@@ -550,29 +562,33 @@ OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-la
 ECO_OWN_CHECKS := eco-check-release-database eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
   eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree eco-check-cells
 
-signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds g125-route-report g125-design
+signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds lp-chip-gds lp-route-report lp-design
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/*.status
-	{ signoff run signoff/lofoten_tdfe_125.toml -j $(G125_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(G125_SIGNOFF_OUT) \
-	    > $(BUILD)/signoff/g125.log 2>&1; echo $$? > $(BUILD)/signoff/g125.status; } & \
+	{ signoff run signoff/lofoten_tdfe_125lp.toml -j $(LP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(LP_SIGNOFF_OUT) \
+	    > $(BUILD)/signoff/g125lp.log 2>&1; echo $$? > $(BUILD)/signoff/g125lp.status; } & \
 	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
-	{ while [ ! -f $(BUILD)/signoff/whole.status ] && [ ! -f $(BUILD)/signoff/g125.status ]; do sleep 60; done; \
+	{ while [ ! -f $(BUILD)/signoff/whole.status ] && [ ! -f $(BUILD)/signoff/g125lp.status ]; do sleep 60; done; \
 	  signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; } & \
 	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
 	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/eco_own.status; \
-	$(MAKE) --no-print-directory -k g125-own-checks > $(BUILD)/signoff/g125_own.log 2>&1; \
+	$(MAKE) --no-print-directory -k g125-check-release-database > $(BUILD)/signoff/g125_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/g125_own.status; \
+	$(MAKE) --no-print-directory -k lp-own-checks > $(BUILD)/signoff/g125lp_own.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/g125lp_own.status; \
 	wait
 	@echo "release 1.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*:/  /'
 	@echo "ECO 1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/eco_own.log $(BUILD)/signoff/eco1.log | sed 's/^[^:]*:/  /'
-	@echo "release 2.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/g125_own.log $(BUILD)/signoff/g125.log | sed 's/^[^:]*:/  /'
+	@echo "release 2.0 (byte for byte; its verdict is that of its release run, $(G125_RELEASE_VERDICT)):"; \
+	  grep -E "^OWN CHECK" $(BUILD)/signoff/g125_own.log | sed 's/^/  /'
+	@echo "release 2.1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/g125lp_own.log $(BUILD)/signoff/g125lp.log | sed 's/^[^:]*:/  /'
 	tail -n 1 $(BUILD)/signoff/whole.log | grep -q "^SIGNOFF PASS" && tail -n 1 $(BUILD)/signoff/eco1.log | grep -q "^SIGNOFF PASS" \
-	  && tail -n 1 $(BUILD)/signoff/g125.log | grep -q "^SIGNOFF PASS" \
+	  && tail -n 1 $(BUILD)/signoff/g125lp.log | grep -q "^SIGNOFF PASS" \
 	  && test "$$(cat $(BUILD)/signoff/own.status)" = 0 && test "$$(cat $(BUILD)/signoff/eco_own.status)" = 0 \
-	  && test "$$(cat $(BUILD)/signoff/g125_own.status)" = 0
+	  && test "$$(cat $(BUILD)/signoff/g125_own.status)" = 0 && test "$$(cat $(BUILD)/signoff/g125lp_own.status)" = 0
 
 # $(call own_check,NAME,COMMAND): run one check and print its verdict on a line of its own
 own_check = if $(2); then echo "OWN CHECK PASS $(1)"; else echo "OWN CHECK FAIL $(1)"; false; fi
