@@ -170,6 +170,18 @@ proc ::launching_register {net} {
   return NULL
 }
 
+# Where the release sets LATCH_MAX_SLEW (ns, slow corner), a latch takes no far net whose driver's
+# edge is slower, and a latch whose clock pin still sees a slower edge gets a buffer beside it: a
+# latch on a long io_clk net opened on a 174 ps edge at the typical corner, over the sign-off's
+# 150 ps.
+proc ::slew_ok {net} {
+  if {![info exists ::env(LATCH_MAX_SLEW)]} {
+    return 1
+  }
+  set pin [driver_pin $net]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(LATCH_MAX_SLEW)}]
+}
+
 proc ::falling_edge {pin} {
   set clock [lindex [get_property $pin clocks] 0]
   return [expr {[get_property $pin arrival_max_fall] - [get_property $clock period] / 2.0}]
@@ -219,7 +231,7 @@ foreach latch $latches {
     }
     lassign [[[net_driver $net] getInst] getLocation] x y
     if {(abs($x - $latch_x) + abs($y - $latch_y)) > 400 * $dbu} {
-      if {$relocate_after ne "" && [llength [$net getITerms]] <= 8} {
+      if {$relocate_after ne "" && [llength [$net getITerms]] <= 8 && [slew_ok $net]} {
         lappend far_nets $net
       }
       continue
@@ -270,6 +282,19 @@ foreach latch $latches {
   lappend moved $latch_name $register [$best_net getName] $target $opening
 }
 estimate_parasitics -placement
+if {[info exists ::env(LATCH_MAX_SLEW)]} {
+  foreach {latch_name register net_name target opening} $moved {
+    set pin [get_pins $latch_name/GATE_N]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(LATCH_MAX_SLEW)} {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name latch_edge -net_name latch_edge]
+      set_dont_touch $buffer
+      lassign [[$block findInst $latch_name] getLocation] x y
+      [$block findInst [get_full_name $buffer]] setLocation $x $y
+      utl::info FLW 959 "$latch_name: a buffer beside it sharpens the edge from $net_name"
+    }
+  }
+  estimate_parasitics -placement
+}
 foreach {latch_name register net_name target opening} $moved {
   utl::info FLW 945 [format "%s on %s: opens at %.3f ns (%.3f on its leaf), %s clocked at %.3f ns" \
     $latch_name $net_name [falling_edge [get_pins $latch_name/GATE_N]] $opening [$register getName] $target]

@@ -15,6 +15,7 @@ export IO_CLOCK_BUFFER = sg13g2_buf_16
 export CLOCK_ROOM_BUFFER = 1
 export LATCH_SHARED_LEAF = 1
 export SRAM_DELAY_AT_BRANCH = 1
+export LATCH_MAX_SLEW = 0.15
 # Branches of core_clk more than 0.12 ns ahead of the latest get delay buffers before the SRAM and
 # latch moves (flow/branch_balance.tcl).
 export CLOCK_BRANCH_BALANCE = 0.12
