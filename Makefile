@@ -552,6 +552,8 @@ G125_SIGNOFF_JOBS ?= 7
 G125_SIGNOFF_OUT := $(BUILD)/signoff/g125
 LP_SIGNOFF_JOBS ?= 7
 LP_SIGNOFF_OUT := $(BUILD)/signoff/g125lp
+LP_BLOCK_OUT := $(BUILD)/signoff/g125lp_block
+LP_IDLE_OUT := $(BUILD)/signoff/g125lp_idle
 # Release 2.1 replaces release 2.0 as the 125 MHz part, so make signoff checks release 2.0's build
 # byte for byte against its release run and runs the command on releases 1.0, 1.1 and 2.1.
 G125_RELEASE_VERDICT := SIGNOFF OPEN in the run of 05:21 on 2026-12-26, runs/grade125-signoff-2.rst
@@ -570,8 +572,12 @@ signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds lp-chip-gds lp-
 	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
 	{ while [ ! -f $(BUILD)/signoff/whole.status ] && [ ! -f $(BUILD)/signoff/g125lp.status ]; do sleep 60; done; \
+	  { signoff run signoff/lofoten_tdfe_125lp_block.toml --only power -j 1 --out $(LP_BLOCK_OUT) \
+	      > $(BUILD)/signoff/g125lp_block.log 2>&1; } & \
+	  { signoff run signoff/lofoten_tdfe_125lp_idle.toml --only power -j 1 --out $(LP_IDLE_OUT) \
+	      > $(BUILD)/signoff/g125lp_idle.log 2>&1; } & \
 	  signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; } & \
+	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; wait; } & \
 	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
 	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/eco_own.status; \
@@ -579,7 +585,9 @@ signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds lp-chip-gds lp-
 	echo $$? > $(BUILD)/signoff/g125_own.status; \
 	$(MAKE) --no-print-directory -k lp-own-checks > $(BUILD)/signoff/g125lp_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/g125lp_own.status; \
-	wait
+	wait; \
+	$(MAKE) --no-print-directory lp-check-packet-power >> $(BUILD)/signoff/g125lp_own.log 2>&1 \
+	  || echo 1 > $(BUILD)/signoff/g125lp_own.status
 	@echo "release 1.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*:/  /'
 	@echo "ECO 1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/eco_own.log $(BUILD)/signoff/eco1.log | sed 's/^[^:]*:/  /'
 	@echo "release 2.0 (byte for byte; its verdict is that of its release run, $(G125_RELEASE_VERDICT)):"; \
@@ -1193,7 +1201,7 @@ decap-capacitance:
 .PHONY: lp-own-checks lp-check-four-state lp-check-rls-recursion lp-check-same-pins lp-check-global-route
 LP_OWN_CHECKS := lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
   lp-check-clocks lp-check-hold-area lp-check-global-route lp-check-same-pins lp-check-four-state \
-  lp-check-rls-recursion lp-check-power-windows
+  lp-check-rls-recursion lp-check-power-windows lp-check-idle-gates
 LP_FLOW := $(abspath $(G125LP_BUILD)/flow)
 LP_RESULTS := $(LP_FLOW)/results/ihp-sg13g2/lofoten_tdfe/lowpower
 LP_BENCH_DIR := $(G125LP_BUILD)/tb
@@ -1285,7 +1293,7 @@ lp-power-report:
 
 # The power checks' bad cases, each of which must fail.
 .PHONY: lp-check-own-cases
-lp-check-own-cases: lp-check-power-windows
+lp-check-own-cases: lp-check-power-windows lp-check-packet-power-case
 	! python3 scripts/check_power_windows.py --log $(LP_WINDOW_DIR)/workload.log \
 	  --block tests/cases/power_window_shifted.toml --idle signoff/lofoten_tdfe_125lp_idle.toml
 	! python3 scripts/gating_choice.py --table tests/cases/gating_choice_bad_table.tsv --out $(G125LP_BUILD)/gating_bad.txt
@@ -1317,3 +1325,16 @@ lp-check-idle-gates-case: lp-check-idle-gates
 	  +period_ns=8.00 > $(LP_IDLE_DIR)/wrong_enable.log 2>&1
 	grep -m1 "IDLE GATE CHECK FAIL u_cg_regs" $(LP_IDLE_DIR)/wrong_enable.log
 	! grep -qx "BENCH PASS" $(LP_IDLE_DIR)/wrong_enable.log
+
+# PACKET MEAN POWER
+# 0.165 of the block window's power and 0.835 of the idle window's, from the sign-off's power check
+# on each window, at least 10% below release 2.0's (58.611 and 7.848 mW in the runs of 12:51 and
+# 12:54 on 2026-12-26, the record of the low-power baseline).
+.PHONY: lp-check-packet-power lp-check-packet-power-case
+lp-check-packet-power:
+	@$(call own_check,g125lp packet_power,python3 scripts/check_packet_power.py --block $(LP_BLOCK_OUT) \
+	  --idle $(LP_IDLE_OUT) --baseline-block 58.611 --baseline-idle 7.848)
+
+lp-check-packet-power-case:
+	! python3 scripts/check_packet_power.py --block tests/cases/packet_power_high/block \
+	  --idle tests/cases/packet_power_high/idle --baseline-block 58.611 --baseline-idle 7.848

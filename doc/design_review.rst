@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The synthesis script fixed the gating at 16 bits and the shared route file set the clock buffers for every release, so a change for release 2.1 would change releases 1.0, 1.1 and 2.0. With the library's own buffer choice the io_clk input capture flops came in at 2.17 ns against 2.0 ns.
      - minor
      - The gating choice is a file given to the synthesis script, without which it gates as release 1.0 does; release 2.1's tree settings sit in flow/route_125lp.mk, and io_clk keeps 16x buffers.
-     - Release 2.0 rebuilt byte for byte from the scripts of commit 623b784 (13:12 on 2026-12-26, build/g125 against runs/release-2.0.sha256); the release database checks of make signoff; io_clk insertion in release 2.1's clock report.
+     - Releases 1.0, 1.1 and 2.0 rebuilt byte for byte from an export of commit 76fbb7b into an empty build folder (finished 14:10 on 2026-12-26), each against the hashes of its release run in runs/; the release database checks of make signoff; io_clk insertion in release 2.1's clock report (1.424 ns at the input capture flops, doc/clock_report_125lp.txt).
    * - P-4
      - A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ per open cycle, a scan flop's clock pin about 0.025 pJ. A gate breaks even at 66% duty over 4 bits and 82% over 8 bits, so a gate on a register enabled through both sweeps adds power.
      - minor
