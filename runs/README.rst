@@ -248,3 +248,47 @@ One row for each layout run that decided something, newest last. Timing is func 
      - drc passes, lvs 24 of 24 (every release)
      - 1,327,313 placed (release 2.0), hold buffers 2.56%
      - grade125-signoff-2.rst
+   * - 12:51 and 12:54 on 2026-12-26, release 2.0's power windows
+     - 73b44b1 (release 2.0)
+     - sign-off power check, block and idle windows
+     - 59,873
+     -
+     -
+     -
+     -
+     -
+     - 58.611 mW block, 7.848 mW idle, packet mean 16.224 mW
+     - lowpower-baseline.rst
+   * - 12:47 on 2026-12-26, release 2.1 attempt 1 (release 2.0's RTL and gating, tree at 0.3 ns, decaps)
+     - 623b784
+     - signed off in part
+     - 59,873
+     - +0.102
+     - 0
+     - +0.040
+     - not read
+     - drc passes, lvs 24 of 24 with 62,101 decaps; clock slew 183.7 ps at typical, over 150
+     - 39.579 mW
+     - lowpower-layouts.rst
+   * - 14:06 on 2026-12-26, release 2.1 candidate 1 (idle gates, gating by duty, tree at 0.2 ns)
+     - ebaf126
+     - signed off in part, stopped at 15:08
+     - 59,594
+     - slack passes
+     -
+     - slack passes
+     - 15 tracks
+     - clock slew 174 ps on one latch
+     - 52.736 mW block, 3.021 mW idle
+     - lowpower-signoff.rst
+   * - 15:08 on 2026-12-26, release 2.1 candidate 2 (a buffer ahead of slow latch clocks)
+     - bf5be07
+     - signed off in part (clocks, slack, electrical, power, RTL checks)
+     - 59,594
+     - +0.057 (flow), slack passes
+     - 0
+     - +0.066 (flow), slack passes
+     - 15 tracks on 15 edges
+     - clocks 18 of 18; drc and lvs not yet run
+     - 38.381 mW; 52.770 block, 3.022 idle, packet mean 11.230; 1,317,879 placed, hold buffers 2.48%
+     - lowpower-signoff.rst
