@@ -40,7 +40,7 @@ What changed, and why (the records of the low-power baseline and layouts in runs
 - Clock tree: 2x to 16x buffers at a slew aim of 0.2 ns in place of 16x buffers throughout, io_clk on 16x buffers, the early branches of core_clk balanced with delay buffers, each SRAM's first delay buffer beside its branch's driver, and a buffer ahead of a lockup latch whose clock edge is slow.
 - Power recovery after the tree's repairs at a 0.3 ns margin, and the kit's decap cells in the free rows before detailed routing (61,912 cells, about 1.98 nF).
 
-Release 2.1 is not released yet. Its layout of commit bf5be07 was signed off in parts on 2026-12-26 (the record of release 2.1's sign-off): clocks, slack in every mode and corner, electrical and power passed, with 38.381 mW over the workload run (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW against release 2.0's 16.224 mW (30.8% less); every own check passed but the global route (15 tracks on 15 gcell edges). The clean-checkout ``make signoff``, which runs every check and gives its release hashes, has not run.
+Release 2.1 is not released yet. Its layout of commit bf5be07 was signed off in parts on 2026-12-26 (the record of release 2.1's sign-off): clocks, slack in every mode and corner (setup +0.038 ns, hold +0.060 ns), electrical, IR (0.40%) and power passed, with 38.381 mW over the workload run (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW against release 2.0's 16.224 mW (30.8% less); every own check passed but the global route (15 tracks on 15 gcell edges). The clean-checkout ``make signoff``, which runs every check and gives its release hashes, has not run.
 
 
 Release 2.0

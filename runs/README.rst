@@ -283,11 +283,11 @@ One row for each layout run that decided something, newest last. Timing is func 
      - lowpower-signoff.rst
    * - 15:08 on 2026-12-26, release 2.1 candidate 2 (a buffer ahead of slow latch clocks)
      - bf5be07
-     - signed off in part (clocks, slack, electrical, power, RTL checks)
+     - signed off in part (clocks, slack, electrical, power, IR, RTL checks)
      - 59,594
-     - +0.057 (flow), slack passes
+     - +0.038
      - 0
-     - +0.066 (flow), slack passes
+     - +0.060
      - 15 tracks on 15 edges
      - clocks 18 of 18; drc and lvs not yet run
      - 38.381 mW; 52.770 block, 3.022 idle, packet mean 11.230; 1,317,879 placed, hold buffers 2.48%

@@ -25,8 +25,8 @@ Runs
      - design, size, structure, crossings, antenna, equiv, placement, grid, bench 16 of 16, coverage, parasitics, electrical, slack 51 of 51, corners, exceptions, constrained and sdc passed; clocks failed on one lockup latch, 174.06 ps at the typical corner (u_scan_lockup_1_2, on a long io_clk net). Windows: block 52.736 mW, idle 3.021 mW
    * - candidate 2: a buffer ahead of slow latch clocks (commit bf5be07)
      - 15:08, ``--only clocks,slack,electrical,power,ir``, and the two windows; 15:26, ``--only design,bench,coverage,mutants``
-     - clocks 18 of 18, slack 51 of 51, electrical 28 of 28, power 5 of 5; design, bench 16 of 16 and coverage passed, mutants failed (25 of 30); IR was still running at 16:40
-     - power 38.381 mW over the workload (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW (30.8% below release 2.0); every clock-pin edge within 150 ps at the typical corner; bench_symbol_cycles 1,007
+     - clocks 18 of 18, slack 51 of 51, electrical 28 of 28, power 5 of 5, IR 2 of 2; design, bench 16 of 16 and coverage passed, mutants failed (25 of 30)
+     - power 38.381 mW over the workload (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW (30.8% below release 2.0); setup +0.038 ns (func, slow corner), hold +0.060 ns (fast corner), clock_skew_ns 0.549, clock-pin slew 128 ps at the typical corner, IR drop 0.40% (4.8 mV); bench_symbol_cycles 1,007
 
 The whole run of candidate 2, started at 14:56 beside candidate 1's, lost its window runs and its
 corner timing when the disk filled at about 15:00; it was stopped and started again with the checks
@@ -134,5 +134,5 @@ combiner's clock runs. Neither shows at a pin. The row stays open in signoff/pen
 Not run
 -------
 
-gatesim, rtl, routing, drc, lvs, macros and goals were not run on candidate 2; DRC and LVS of decap
+gatesim, rtl, size, equiv, structure, crossings, placement, grid, routing, drc, lvs, macros and goals were not run on candidate 2 (candidate 1 passed size, equiv, structure, crossings, placement and grid on the same RTL and flow); DRC and LVS of decap
 cells come from attempt 1's layout, with the same cells and flow.

@@ -10,22 +10,22 @@ The routed layout of release 2.1, drawn by `make lp-route-picture` from its DEF 
 Targets
 -------
 
-Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from its release run (`make signoff` of 19:47 on 2026-12-25, commit c0b9d44). Release 2.1 is still under development: its figures come from the layout of commit bf5be07, signed off in parts on 2026-12-26 (clocks, slack, electrical and power from 15:08, the windows from 15:08, the RTL checks from 15:26), with its own checks of 15:09 (runs/, the record of release 2.1's sign-off). The clean-checkout `make signoff` that makes it a release has not run yet. Release 2.0's power, the baseline of release 2.1, is from the release run of 05:21 and the window runs of 12:51 and 12:54 on 2026-12-26 (runs/, the record of the low-power baseline).
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from its release run (`make signoff` of 19:47 on 2026-12-25, commit c0b9d44). Release 2.1 is still under development: its figures come from the layout of commit bf5be07, signed off in parts on 2026-12-26 (clocks, slack, electrical, power and IR from 15:08, the windows from 15:08, the RTL checks from 15:26), with its own checks of 15:09 (runs/, the record of release 2.1's sign-off). The clean-checkout `make signoff` that makes it a release has not run yet. Release 2.0's power, the baseline of release 2.1, is from the release run of 05:21 and the window runs of 12:51 and 12:54 on 2026-12-26 (runs/, the record of the low-power baseline).
 
 | target | limit | release 1.1 (8.70 ns) | release 2.1 (8.00 ns) |
 |---|---|---|---|
 | core_clk | 8.70 ns (1.1), 8.00 ns (2.1) in func; 40 ns in shift and capture | 8.70 ns, uncertainty 0.261 ns | 8.00 ns, uncertainty 0.240 ns |
-| setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns | met in every mode at the slow, typical and fast corners (slack 51 of 51); +0.057 ns func and +2.338 ns shift and capture in the flow's own timing |
-| hold, every mode and corner | no violation | +0.033 ns at worst (fast corner) | met (slack 51 of 51); +0.066 ns at worst in the flow's own timing (fast corner) |
+| setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns | +0.038 ns func (slow corner) and +2.376 ns shift and capture; met in every mode at the slow, typical and fast corners (slack 51 of 51) |
+| hold, every mode and corner | no violation | +0.033 ns at worst (fast corner) | +0.060 ns at worst (fast corner); met in every mode and corner |
 | workload power, the sign-off's power check over the whole run | 39.5 mW or less for release 2.1 | 41.8 mW | **38.381 mW**, clock tree 9.338 mW (release 2.0: 43.88 mW) |
 | packet mean: 0.165 of the block window plus 0.835 of the idle window | 10% or more below release 2.0's 16.224 mW | - | **11.230 mW**, 30.8% below (block 52.770 mW, idle 3.022 mW; release 2.0: 58.611 and 7.848 mW) |
 | core_clk insertion from the pad | 3.5 ns or less | 2.04 to 2.25 ns | 1.99 to 2.55 ns (func, slow corner), at most 2.55 ns in every mode |
-| skew over every sink (flops, SRAM clock pins, lockup latches) | 0.6 ns or less in every mode at both corners | 0.60 ns | 0.554 ns at the slow corner in every mode, latches included (doc/clock_report_125lp.txt) |
+| skew over every sink (flops, SRAM clock pins, lockup latches) | 0.6 ns or less in every mode at both corners | 0.60 ns | 0.554 ns at the slow corner in every mode, latches included (doc/clock_report_125lp.txt); clock_skew_ns 0.549 |
 | SRAM advance on the read-data registers | never negative | 0.03 to 0.10 ns | 0.03 to 0.43 ns at the slow corner, 0.009 to 0.19 ns at the fast (`make lp-sram-advance`) |
 | io_clk insertion at the input capture flops | 2.0 ns or less | 1.66 ns | 1.40 ns |
-| clock-pin slew at the typical corner | 150 ps or less (the sign-off's clock check) | 74 ps | within 150 ps (clocks 18 of 18); at most 136 ps by our own reading with the slow extraction |
+| clock-pin slew at the typical corner | 150 ps or less (the sign-off's clock check) | 74 ps | 128 ps (clocks 18 of 18, clock_slew_ps) |
 | hold buffers | 8% of cell area or less | 2.54% | 2.48% (2,230 cells) |
-| static IR drop | 3% per rail or less | 0.37% | 0.36% on the first layout of release 2.1 (12:47); not yet on this one |
+| static IR drop | 3% per rail or less | 0.37% | 0.40% (4.8 mV) |
 | decap fill | the kit's decap cells in the free rows, DRC and LVS clean | - | 61,912 cells (49,754 decap_8, 12,158 decap_4), about 1.98 nF; DRC and LVS clean with them on the first layout (12:47) |
 | TopMetal2 spacing, signal layers, scan shift | own checks | pass; 8 chains, 0 mismatches | pass; 8 chains of 1,321 to 1,330 registers, 0 mismatches |
 | density, DRC, LVS | the kit's rules, clean | pass, 24 of 24 | pass, 24 of 24, on the first layout of release 2.1 (12:47); not yet on this one |
@@ -38,7 +38,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
 Open items
 ----------
 
-- Release 2.1 has not had its clean-checkout `make signoff`: gatesim, the RTL match, routing, DRC, LVS, IR and the goals check have not run on its final layout, and its release hashes do not exist yet.
+- Release 2.1 has not had its clean-checkout `make signoff`: gatesim, the RTL match, routing, DRC, LVS and the goals check have not run on its final layout, and its release hashes do not exist yet.
 - Mutation score 83% (25 of 30) on every release; the bench is locked, and no survivor changes an output at any pin (signoff/pending, the record on mutants in runs/).
 - The sign-off's top-layer check counts the bond pads' TopMetal2 pins as signal routing, a fault of the command; `make check-signal-layers` and its `eco-`, `g125-` and `lp-` forms stand in.
 - Global route overflow: 11 tracks on release 1.0 and 1.1, 13 on release 2.0, 15 on release 2.1, each against the router's capacity after the flow's layer adjustments, with 0 detailed-route violations. Nothing was tried on release 2.1's own layout.
