@@ -60,7 +60,7 @@ The chip draws 41.8 mW in the workload, of which 12.7 mW is clock power. That is
 
 The layout adds almost no decoupling. Its rows are filled with plain fill cells, with a single decap cell among them, so every supply needs its decoupling on the board, next to each adjacent pin pair. Only static IR drop was analysed, so the documents give no capacitance value. The current steps at the clock edges (12.0 mW of clock power at 115 MHz) were not simulated.
 
-Release 2.1, the low-power build of the 125 MHz part, draws 38.38 mW over the workload run at 8.00 ns (release 2.0: 43.88 mW), 52.77 mW while a block runs (release 2.0: 58.61 mW) and 3.02 mW while idle between blocks with the SPI read-out running (release 2.0: 7.85 mW), each by the sign-off's power check over that window of the workload run (runs of 15:08 on 2026-12-26 on the layout of commit bf5be07, the record of release 2.1's sign-off). For a 100 ms packet in which a block takes 16.5 ms, the mean is 0.165 of the block's power plus 0.835 of the idle power: 11.23 mW against release 2.0's 16.22 mW. Leakage is 0.063 mW, most of it in the decap cells. While idle the sequencer, the combiner, the register file and the output FIFO's core side stop their clocks (the specification, section Low-power build), so the idle power is mostly the clock tree's root (1.68 mW) and the sample loader, which keeps its clock while idle (0.50 mW).
+Release 2.1, the low-power build of the 125 MHz part, draws 38.38 mW over the workload run at 8.00 ns (release 2.0: 43.88 mW), 52.77 mW while a block runs (release 2.0: 58.61 mW) and 3.02 mW while idle between blocks with the SPI read-out running (release 2.0: 7.85 mW), each by the sign-off's power check over that window of the workload run (runs of 15:08 on 2026-12-26 on the layout of commit bf5be07, the record of release 2.1's sign-off). For a 100 ms packet in which a block takes 16.5 ms, the mean is 0.165 of the block's power plus 0.835 of the idle power: 11.23 mW against release 2.0's 16.22 mW. Leakage is 0.063 mW, most of it in the decap cells, and the static IR drop at the workload's power is 4.8 mV (0.40% of VDD). While idle the sequencer, the combiner, the register file and the output FIFO's core side stop their clocks (the specification, section Low-power build), so the idle power is mostly the clock tree's root (1.68 mW) and the sample loader, which keeps its clock while idle (0.50 mW).
 
 Release 2.1's rows are filled with the kit's decap cells where they fit: 49,754 sg13g2_decap_8 and 12,158 sg13g2_decap_4 over 720,000 um2. An AC run of their transistor netlists at 1.2 V and 25 C (``make decap-capacitance``) gives 35.5 fF and 17.9 fF, so the core has about 1.98 nF of on-die decoupling between VDD and VSS, which leaks about 0.044 mW at the typical corner. The clock tree's 9.3 mW at 125 MHz moves about 60 pC a cycle, which alone would shift VDD by about 30 mV on that capacitance, so the board still needs its own decoupling at each supply pair. The current steps at the clock edges were not simulated.
 
