@@ -64,7 +64,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every bench run, mutants and coverage); the ECO's checks (the patched copy, its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on release 1.0's RTL); the lock and design checks of releases 2.0 and 2.1; and the layout flow of release 2.1 through global placement: the low-power copy, synthesis at 8.00 ns with its gating file, floorplan and global placement with their checks, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit 7aa68d0 with an empty HOME, .ci/run passed in 21 minutes (14:10 to 14:31 on 2026-12-26).
+It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every bench run, mutants and coverage); the ECO's checks (the patched copy, its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on release 1.0's RTL); the lock and design checks of releases 2.0 and 2.1; and the layout flow of release 2.1 through global placement: the low-power copy, synthesis at 8.00 ns with its gating file, floorplan and global placement with their checks, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit 601d55b with an empty HOME, .ci/run passed in 23 minutes (16:49 to 17:12 on 2026-12-26).
 
 The sign-off, outside CI:
 
