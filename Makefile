@@ -1137,9 +1137,14 @@ LP_SRC := $(G125LP_BUILD)/src
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
 LP_SOURCE_STAMP := $(G125LP_BUILD)/stamp.source.$(call hash_of,$(LP_PATCHES),$(ECO_SOURCE_STAMP) $(LP_PATCHES))
 G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl flow/branch_balance.tcl
+# Release 2.0's floorplan unchanged. Partial keep-outs at the east corners of the sample memories,
+# where the sample pairs' channels open (flow/floorplan.py --mouth-keepouts), moved the last global
+# route overflow to u_p1's north corners rather than removing it (runs/, the record of release
+# 2.1's layouts, gives the attempts).
+G125LP_FLOORPLAN :=
 G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
   ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
-  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125_FLOORPLAN)" \
+  SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125LP_FLOORPLAN)" \
   SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3
 
 .PHONY: lp-source lp-design

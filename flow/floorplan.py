@@ -129,6 +129,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the scripts")
     parser.add_argument("--corner-keepouts", default="u_p0,u_p1",
                         help="wrappers whose macro corners get partial keep-outs, comma separated")
+    parser.add_argument("--mouth-keepouts", default="",
+                        help="wrappers whose two east corners, at the mouth of their channel, get partial "
+                             "keep-outs, comma separated")
     parser.add_argument("--corner-reach", type=float, default=CORNER_REACH,
                         help="reach of each corner keep-out from the corner, um")
     args = parser.parse_args()
@@ -273,10 +276,18 @@ def main():
         sys.exit(f"floorplan: no macro in {', '.join(unknown)} for a corner keep-out")
     if keepouts != ["u_p0", "u_p1"]:
         lines.append(f"# Corners kept sparse here: {', '.join(keepouts)}, {args.corner_reach:g} um from each corner.")
+    mouths = args.mouth_keepouts.split(",") if args.mouth_keepouts else []
+    unknown = [name for name in mouths if name not in places]
+    if unknown:
+        sys.exit(f"floorplan: no macro in {', '.join(unknown)} for a mouth keep-out")
+    if mouths:
+        lines.append(f"# Channel mouths kept sparse too: the east corners of {', '.join(mouths)}, where the wires")
+        lines.append("# of both macros of a pair leave their channel beside the cells that serve them.")
     for wrapper, lx, ly, ux, uy in rects:
-        if wrapper not in keepouts:
-            continue
-        for cx, cy in ((lx, ly), (ux, ly), (lx, uy), (ux, uy)):
+        corners = ((lx, ly), (ux, ly), (lx, uy), (ux, uy)) if wrapper in keepouts else ()
+        if wrapper in mouths:
+            corners = tuple(dict.fromkeys(corners + ((ux, ly), (ux, uy))))
+        for cx, cy in corners:
             reach = args.corner_reach
             box = (max(cx - reach, x0), max(cy - reach, y0),
                    min(cx + reach, top), min(cy + reach, top))
