@@ -128,10 +128,47 @@ corner by our own reading with the slow extraction, 0 detailed-route violations,
 capacity on 15 gcell edges at global route (release 2.0: 13 on 12). Its sign-off is in the record of
 release 2.1's sign-off.
 
+Attempts on the global route overflow (17:41 to 17:52)
+------------------------------------------------------
+
+Each from the floorplan on, in a build folder of its own, with the flow's own global route and its
+timing at that stage, on the inputs of commit 53ed5ca (release 2.1's layout unchanged):
+``make BUILD=build/NAME lp-global-route`` with the settings given.
+
+.. code-block:: text
+
+   setting                                                         overflow        setup / hold at GR
+   release 2.1's layout, 30 rounds (grtA0, 17:52)                  5 tracks on 5   +0.01 / -0.03 ns
+   1: 100 rounds of rip-up and reroute (grtA1)                     5 tracks on 5   +0.01 / -0.03 ns
+   2: Metal2 and Metal3 adjusted 0.25, from 0.65 and 0.5 (grtA2)   1 track on 1    -0.08 / -0.08 ns
+   3: keep-outs at the sample memories' east corners (g125lp)      7 tracks on 6   +0.03 / -0.08 ns
+   2 and 3 together (grtA4)                                        2 tracks on 2   +0.07 / -0.12 ns
+
+Setting 2 took a layer file of its own as FASTROUTE_TCL, which the placer reads as well; setting 3
+was ``G125LP_FLOORPLAN="--mouth-keepouts u_sample0,u_sample1,u_sample2,u_sample3"`` (30% density,
+40 um from each east corner). Hold at global route is repaired later in the flow.
+
+Diagnosis. The five tracks of release 2.1's layout sit one each on gcell edges that a macro edge
+cuts: two on the north-east corner of u_p1 (x 1,642 to 1,678 um, y 763 to 770 um), two at the
+south-east corner of u_sample1 where the u_sample0/u_sample1 channel opens (x 835 to 850 um, y 799
+to 806 um), and one in the column gap (x 893 to 900 um, y 871 to 878 um). Each edge is one track
+over its adjusted capacity with real tracks free, as the router reports, and detailed routing ends
+with 0 violations. More rounds change nothing: the router stops after 9 rounds with or without the
+higher bound. Lower adjustments give the router more capacity on every edge and leave one track,
+and the per-layer final report of settings 2 and 2-with-3 shows none, but the rounds' overflow,
+which the own check reads, keeps one edge; setup at global route loses 0.09 ns. The keep-outs at
+the channel mouths move the tracks to u_p1's north corners, as corner keep-outs did for release
+2.0's six settings (runs/, the record of the grade's layouts). In the router alone, without timing,
+on the tree database of the candidate layout, adjustments from 0.2 to 0.65 on Metal2 and Metal3 left
+1 to 11 tracks, never none.
+
+Decision: release 2.1 keeps its layout, and its overflow stays a pending row with this cause after
+these three attempts. The lowest figure (setting 2, one track) would cost setup at global route and
+a new layout and sign-off, and would still miss the target.
+
 What stays open
 ---------------
 
-- The global route overflow was not worked on for release 2.1: it keeps release 2.0's floorplan, on
-  which six settings had been tried for release 2.0.
+- The global route overflow (above): one track at best after three attempts.
 - The power estimate reads only the pins that release 2.0's activity names, so it does not value the
   new gates; only the sign-off's power check does.
