@@ -1204,7 +1204,7 @@ decap-capacitance:
 # Release 2.0's own checks on release 2.1's layout (each by the low-power make), the RTL checks on
 # the low-power copy at 8.00 ns, the power windows, and the same pins as release 1.0's.
 .PHONY: lp-own-checks lp-check-four-state lp-check-rls-recursion lp-check-same-pins lp-check-global-route
-LP_OWN_CHECKS := lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
+LP_OWN_CHECKS := lp-check-release-database lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
   lp-check-clocks lp-check-hold-area lp-check-global-route lp-check-same-pins lp-check-four-state \
   lp-check-rls-recursion lp-check-power-windows lp-check-idle-gates
 LP_FLOW := $(abspath $(G125LP_BUILD)/flow)
@@ -1213,6 +1213,14 @@ LP_BENCH_DIR := $(G125LP_BUILD)/tb
 LP_COMPARE_DIR := $(G125LP_BUILD)/compare
 
 lp-own-checks: $(LP_OWN_CHECKS)
+
+# Release 2.1's synthesis netlist, database, netlists and chip GDS as its release run built them,
+# byte for byte.
+LP_RELEASE_HASHES := $(CURDIR)/runs/release-2.1.sha256
+
+.PHONY: lp-check-release-database
+lp-check-release-database: lp-chip-gds
+	@$(call own_check,g125lp release_database,cd $(BUILD) && sha256sum --check --strict $(LP_RELEASE_HASHES))
 
 lp-check-four-state: $(LP_SOURCE_STAMP)
 	@$(call own_check,g125lp four_state,PERIOD=8.00 scripts/four_state_check.sh \
