@@ -136,12 +136,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Skew over every sink is met only because the latch mover takes each lockup latch up its branch, which it does only from a leaf of its own and onto a net with room, and the SRAM branch script needs a net with room for a P memory's two clock pins. A tree with the fewest levels fills its nets, and latches left on shared leaves gave 0.67 to 0.79 ns.
      - serious
      - The latch mover takes a latch off a shared leaf, and either script adds a buffer where no net on the branch has room (flow/post_cts.tcl, flow/sram_branches.tcl, set by flow/route_125lp.mk only).
-     - The clock report of every release 2.1 layout in every mode at both corners (the record of the low-power layouts). On the layout of commit bf5be07 every group passes, 0.554 ns over every core sink at the slow corner, the latches moved up with a buffer where their edge was slow, and every SRAM ahead of its read registers (0.03 to 0.43 ns); its slack passed in every mode and corner, the P reads included (sign-off run of 15:08 on 2026-12-26).
+     - The clock report of every release 2.1 layout in every mode at both corners (the record of the low-power layouts). On the layout of commit bf5be07 every group passes, 0.554 ns over every core sink at the slow corner, the latches moved up with a buffer where their edge was slow, and every SRAM ahead of its read registers (0.03 to 0.43 ns); its slack passed in every mode and corner, the P reads included (sign-off run of 15:08 on 2026-12-26). The release run of the same layout (make signoff of 17:38 on 2026-12-26, commit bb4a253) gave the same: clocks 18 of 18, slack 51 of 51, the clock report's 88 groups passing.
    * - P-3
      - The synthesis script fixed the gating at 16 bits and the shared route file set the clock buffers for every release, so a change for release 2.1 would change releases 1.0, 1.1 and 2.0. With the library's own buffer choice the io_clk input capture flops came in at 2.17 ns against 2.0 ns.
      - minor
      - The gating choice is a file given to the synthesis script, without which it gates as release 1.0 does; release 2.1's tree settings sit in flow/route_125lp.mk, and io_clk keeps 16x buffers.
-     - Releases 1.0, 1.1 and 2.0 rebuilt byte for byte from an export of commit 76fbb7b into an empty build folder (finished 14:10 on 2026-12-26), each against the hashes of its release run in runs/; the release database checks of make signoff; io_clk insertion in release 2.1's clock report (1.424 ns at the input capture flops, doc/clock_report_125lp.txt).
+     - Releases 1.0, 1.1 and 2.0 rebuilt byte for byte from an export of commit 76fbb7b into an empty build folder (finished 14:10 on 2026-12-26), each against the hashes of its release run in runs/; the release database checks of make signoff, which passed for all three in the release run of 17:38 on 2026-12-26 (commit bb4a253); io_clk insertion in release 2.1's clock report (1.424 ns at the input capture flops, doc/clock_report_125lp.txt).
    * - P-4
      - A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ per open cycle, a scan flop's clock pin about 0.025 pJ. A gate breaks even at 66% duty over 4 bits and 82% over 8 bits, so a gate on a register enabled through both sweeps adds power.
      - minor
@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Decap cells over release 2.0's 1.04 mm2 of free rows leak about 0.065 mW at the typical corner, three times the present leakage.
      - minor
      - The budget counts it; decaps go in before detailed routing (flow/pre_drt_lowpower.tcl).
-     - Leakage in the sign-off's power figures of release 2.1: 0.063 mW against 0.019 mW, 0.044 mW of it in 61,912 decap cells (run of 15:08 on 2026-12-26). DRC 3 of 3 and LVS 24 of 24 with 62,101 decap cells on release 2.1's first layout (run of 12:47); not yet run on the final layout.
+     - Leakage in the sign-off's power figures of release 2.1: 0.063 mW against 0.019 mW, 0.044 mW of it in 61,912 decap cells (run of 15:08 on 2026-12-26). DRC 3 of 3 and LVS 24 of 24 with the 61,912 decap cells of the released layout (make signoff of 17:38 on 2026-12-26, commit bb4a253), as with the 62,101 of the first layout (run of 12:47).
    * - LP-1
      - Idle after DONE, the host enables IRQ_STATUS.DONE while the bit is already set. irq_level follows one edge after the write, by which time a register-file gate that opens only for accesses has shut, so irq stays low until the next SPI frame. Without block_done in u_cg_seq's enable, block_done stays high and BLOCKS_DONE counts every cycle.
      - serious
@@ -161,4 +161,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A tree built for a 0.3 ns slew at the slow corner gave 183.7 ps at the typical corner, where the sign-off's clock check allows 150 ps: 2,518 of 10,639 clock pins were over (release 2.1's first layout, run of 12:47 on 2026-12-26). At a 0.2 ns aim one lockup latch, moved onto a long io_clk net, still saw 174 ps.
      - serious
      - The tree's slew aim is 0.2 ns; a latch takes no far net whose edge is over 0.15 ns at the slow corner and gets a buffer beside it where its clock pin still sees one (flow/post_cts.tcl, LATCH_MAX_SLEW).
-     - The sign-off's clock check on the layout of commit bf5be07: 18 of 18 (run of 15:08 on 2026-12-26).
+     - The sign-off's clock check on the layout of commit bf5be07: 18 of 18 (run of 15:08 on 2026-12-26), and again in the release run of the same layout (make signoff of 17:38 on 2026-12-26, commit bb4a253), clock-pin slew 128 ps at the typical corner.

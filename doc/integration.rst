@@ -60,7 +60,7 @@ The chip draws 41.8 mW in the workload, of which 12.7 mW is clock power. That is
 
 The layout adds almost no decoupling. Its rows are filled with plain fill cells, with a single decap cell among them, so every supply needs its decoupling on the board, next to each adjacent pin pair. Only static IR drop was analysed, so the documents give no capacitance value. The current steps at the clock edges (12.0 mW of clock power at 115 MHz) were not simulated.
 
-Release 2.1, the low-power build of the 125 MHz part, draws 38.38 mW over the workload run at 8.00 ns (release 2.0: 43.88 mW), 52.77 mW while a block runs (release 2.0: 58.61 mW) and 3.02 mW while idle between blocks with the SPI read-out running (release 2.0: 7.85 mW), each by the sign-off's power check over that window of the workload run (runs of 15:08 on 2026-12-26 on the layout of commit bf5be07, the record of release 2.1's sign-off). For a 100 ms packet in which a block takes 16.5 ms, the mean is 0.165 of the block's power plus 0.835 of the idle power: 11.23 mW against release 2.0's 16.22 mW. Leakage is 0.063 mW, most of it in the decap cells, and the static IR drop at the workload's power is 4.8 mV (0.40% of VDD). While idle the sequencer, the combiner, the register file and the output FIFO's core side stop their clocks (the specification, section Low-power build), so the idle power is mostly the clock tree's root (1.68 mW) and the sample loader, which keeps its clock while idle (0.50 mW).
+Release 2.1, the low-power build of the 125 MHz part, draws 38.38 mW over the workload run at 8.00 ns (release 2.0: 43.88 mW), 52.77 mW while a block runs (release 2.0: 58.61 mW) and 3.02 mW while idle between blocks with the SPI read-out running (release 2.0: 7.85 mW), each by the sign-off's power check over that window of the workload run (release run of 17:38 on 2026-12-26, commit bb4a253, and its two window runs, the record of release 2.1's sign-off). For a 100 ms packet in which a block takes 16.5 ms, the mean is 0.165 of the block's power plus 0.835 of the idle power: 11.23 mW against release 2.0's 16.22 mW. Leakage is 0.063 mW, most of it in the decap cells, and the static IR drop at the workload's power is 4.8 mV (0.40% of VDD). While idle the sequencer, the combiner, the register file and the output FIFO's core side stop their clocks (the specification, section Low-power build), so the idle power is mostly the clock tree's root (1.68 mW) and the sample loader, which keeps its clock while idle (0.50 mW).
 
 Release 2.1's rows are filled with the kit's decap cells where they fit: 49,754 sg13g2_decap_8 and 12,158 sg13g2_decap_4 over 720,000 um2. An AC run of their transistor netlists at 1.2 V and 25 C (``make decap-capacitance``) gives 35.5 fF and 17.9 fF, so the core has about 1.98 nF of on-die decoupling between VDD and VSS, which leaks about 0.044 mW at the typical corner. The clock tree's 9.3 mW at 125 MHz moves about 60 pC a cycle, which alone would shift VDD by about 30 mV on that capacitance, so the board still needs its own decoupling at each supply pair. The current steps at the clock edges were not simulated.
 
@@ -249,7 +249,7 @@ Hand-off views
 
 ``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
 
-The views of release 2.1 come from its routed database, with ``make lp-handoff``, into build/handoff_g125lp, with constraints/func_125.sdc handed over as func.sdc. They were written at 15:27 on 2026-12-26 from the layout of commit bf5be07, which has not yet had its clean-checkout sign-off; every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V in the mended models. Its bond map is doc/bond_map_125lp.rst, the same pins as release 1.0's (``make lp-check-same-pins``), and its clock report doc/clock_report_125lp.txt. The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They were written at 01:07 on 2026-12-26 by the targets of commit 4fce7ba from the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
+The views of release 2.1 come from its routed database, with ``make lp-handoff``, into build/handoff_g125lp, with constraints/func_125.sdc handed over as func.sdc. They were written at 18:07 on 2026-12-26 by the targets of commit 55a7574 from a build whose routed database, DEF, netlist and chip GDS equal release 2.1's release run byte for byte (runs/release-2.1.sha256); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V in the mended models. Its bond map is doc/bond_map_125lp.rst, the same pins as release 1.0's (``make lp-check-same-pins``), and its clock report doc/clock_report_125lp.txt. The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They were written at 01:07 on 2026-12-26 by the targets of commit 4fce7ba from the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
 
 ``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 

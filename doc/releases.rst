@@ -12,8 +12,8 @@ Every release is the same chip in the same package, pad ring and die: release 1.
      - sign-off run
    * - 2.1
      - low-power build of release 2.0's function
-     - not yet released (layout of bf5be07)
-     - signed off in parts on 2026-12-26; make signoff not yet run
+     - bb4a253
+     - make signoff of 17:38 on 2026-12-26 (runs/, the record of release 2.1's sign-off)
    * - 2.0
      - 125 MHz speed grade of release 1.1's function
      - 73b44b1
@@ -40,7 +40,7 @@ What changed, and why (the records of the low-power baseline and layouts in runs
 - Clock tree: 2x to 16x buffers at a slew aim of 0.2 ns in place of 16x buffers throughout, io_clk on 16x buffers, the early branches of core_clk balanced with delay buffers, each SRAM's first delay buffer beside its branch's driver, and a buffer ahead of a lockup latch whose clock edge is slow.
 - Power recovery after the tree's repairs at a 0.3 ns margin, and the kit's decap cells in the free rows before detailed routing (61,912 cells, about 1.98 nF).
 
-Release 2.1 is not released yet. Its layout of commit bf5be07 was signed off in parts on 2026-12-26 (the record of release 2.1's sign-off): clocks, slack in every mode and corner (setup +0.038 ns, hold +0.060 ns), electrical, IR (0.40%) and power passed, with 38.381 mW over the workload run (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW against release 2.0's 16.224 mW (30.8% less); every own check passed but the global route (15 tracks on 15 gcell edges). The clean-checkout ``make signoff``, which runs every check and gives its release hashes, has not run.
+Release 2.1 was released from commit bb4a253 by ``make signoff`` of 17:38 on 2026-12-26 on a clean clone (the record of release 2.1's sign-off): SIGNOFF OPEN, open only on the rows that every release carries (the mutants, 25 of 30 caught against 85%, and the sign-off's top-layer check, which counts the bond pads' TopMetal2 pins), with 26 checks passed, DRC and LVS clean with the decap cells among them. It draws 38.381 mW over the workload run (release 2.0: 43.878 mW), 52.770 mW in the block window and 3.022 mW idle, a packet mean of 11.230 mW against release 2.0's 16.224 mW (30.8% less); setup +0.038 ns and hold +0.059 ns at worst, clock skew 0.549 ns, IR drop 0.40%. Every own check passed but the global route, 5 tracks over capacity on 5 gcell edges after three attempts (pending). Its synthesis netlist, routed database, netlist, DEF and chip GDS are in runs/release-2.1.sha256, which ``make signoff`` checks.
 
 
 Release 2.0

@@ -288,7 +288,29 @@ One row for each layout run that decided something, newest last. Timing is func 
      - +0.038
      - 0
      - +0.060
-     - 15 tracks on 15 edges
+     - 5 tracks on 5 edges
      - clocks 18 of 18; drc and lvs not yet run
      - 38.381 mW; 52.770 block, 3.022 idle, packet mean 11.230; 1,317,879 placed, hold buffers 2.48%
      - lowpower-signoff.rst
+   * - 17:38 on 2026-12-26, releases 1.0, 1.1 and 2.1, make signoff on a clean clone of bb4a253 (release 2.1's release run); release 2.0 checked byte for byte
+     - bb4a253
+     - sign-off: release 2.1 SIGNOFF OPEN (mutants, routing top layer), 26 checks passed
+     - 59,594
+     - +0.038
+     - 0
+     - +0.059
+     - 5 tracks on 5 edges
+     - drc 3 of 3, lvs 24 of 24 with 61,912 decaps, 0 router violations
+     - 38.381 mW; 52.770 block, 3.022 idle, packet mean 11.230; 1,317,879
+     - lowpower-signoff.rst
+   * - 17:41 to 17:52 on 2026-12-26, release 2.1's global route: more rounds, lower Metal2/Metal3 adjustments, keep-outs at the sample channels' mouths
+     - 53ed5ca
+     - global route
+     - 59,594
+     - +0.07 to -0.08 at global route
+     - 0 to -0.30
+     - -0.03 to -0.12 at global route, repaired later in the flow
+     - 5 on 5 (more rounds), 1 on 1 (adjustments), 7 on 6 (keep-outs), 2 on 2 (both)
+     - not routed
+     -
+     - lowpower-layouts.rst

@@ -163,8 +163,10 @@ on the tree database of the candidate layout, adjustments from 0.2 to 0.65 on Me
 1 to 11 tracks, never none.
 
 Decision: release 2.1 keeps its layout, and its overflow stays a pending row with this cause after
-these three attempts. The lowest figure (setting 2, one track) would cost setup at global route and
-a new layout and sign-off, and would still miss the target.
+these three attempts. The lowest figure (setting 2, one track) comes mostly from a larger capacity,
+which moves the yardstick rather than the wires, as release 1.0's record on global route found for
+a Metal2 adjustment of 0.6; it would cost setup at global route and a new layout and sign-off, and
+would still miss the target.
 
 What stays open
 ---------------

@@ -1,9 +1,53 @@
 Low-power build: sign-off of release 2.1
 ========================================
 
-Three layouts of release 2.1 went through the sign-off command on 2026-12-26, each from an export of
-its commit with the build copied beside it, with ``--out`` folders of their own. None of these is the
-clean-checkout ``make signoff`` that a release needs: that run has not been made.
+Release run
+-----------
+
+Run: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit bb4a253 with an empty build
+folder, started 17:38 on 2026-12-26. It built every release in about 22 minutes (release 1.0 to its
+GDS, release 1.1's ECO on it, release 2.0 and release 2.1), ran the sign-off command on releases 2.1
+and 1.0 side by side with 7 jobs each from 18:00 (release 1.0 ended at 20:08, release 2.1 at 20:30),
+then release 1.1's and release 2.1's two power windows from 20:08, and the own checks of every
+release. Release 2.1's synthesis netlist, routed database, DEF, netlist and chip GDS were written to
+runs/release-2.1.sha256 from this run; a build of the same layout from commit 55a7574 in the working
+tree (finished 18:00) gave the same five files byte for byte.
+
+.. code-block:: text
+
+   PASS design 14 of 14    PASS size 2 of 2         PASS structure 7 of 7     PASS placement 3 of 3
+   PASS antenna 1 of 1     PASS equiv 6 of 6        PASS crossings 11 of 11   PASS coverage 3 of 3
+   PASS grid 11 of 11      PASS bench 16 of 16      PASS lvs 24 of 24         PASS parasitics 3 of 3
+   PASS electrical 28/28   PASS slack 51 of 51      PASS corners 15 of 15     PASS macros 11 of 11
+   PASS rtl 7 of 7         PASS power 5 of 5        PASS exceptions 3 of 3    PASS constrained 26 of 26
+   PASS clocks 18 of 18    PASS sdc 31 of 31        PASS ir 2 of 2            PASS drc 3 of 3
+   PASS gatesim 22 of 22   PASS goals 3 of 3
+   OPEN routing 4 of 5     top_layer: 40 nets above Metal5 (the tool row, tried again here)
+   OPEN mutants 1 of 2     all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF OPEN lofoten_tdfe_125lp (not signed off): 26 passed; open: mutants, routing
+
+Figures of release 2.1 in this run: power 38.381 mW over the workload run (clock tree 9.338 mW,
+registers 18.947, logic 6.719, macros 3.275, pads 0.102, leakage 0.063), against the goal of 39.5 mW;
+52.770 mW in the block window and 3.022 mW in the idle window (the two ``--only power`` runs), a
+packet mean of 11.230 mW, 30.8% below release 2.0's 16.224 mW; setup +0.038 ns (func), +2.376 ns
+(shift and capture) at the slow corner, hold +0.059 ns at worst (shift, fast corner); clock_skew_ns
+0.549, clock latency 2.439 ns, clock-pin slew 128 ps at the typical corner; IR drop 0.397% on VDD
+(4.76 mV) and 0.302% on VSS; DRC 0 markers and LVS 24 of 24 with the 61,912 decap cells; 0 router
+violations, 4,518,668 um of wire; gate-level runs 22 of 22 (eleven bench runs on the synthesis and the
+routed netlists); coverage 98.1% of lines and 97.6% of branches; bench_symbol_cycles 1,007; die
+6,185,169 um2. The same layout as candidate 2 below (its DEF has the same SHA-256, bbea80c286bed90c),
+so the figures of candidate 2 stand unchanged.
+
+Own checks of release 2.1 in this run: utilization (56.0% of the core less macros), TopMetal2 spacing,
+signal layers, scan chains, scan shift, the clock report (88 groups in 3 modes at 2 corners, 0
+failed), hold buffers (2,230 cells, 2.48%), the same pins as release 1.0's, the four-state reset run,
+the RLS recursion, the power windows, the idle gates and the packet mean passed; the global route
+failed with 5 tracks over capacity on 5 gcell edges (pending, after the three attempts in the record
+of release 2.1's layouts).
+
+Three layouts of release 2.1 went through the sign-off command earlier on 2026-12-26, each from an
+export of its commit with the build copied beside it, with ``--out`` folders of their own. None of
+these is a clean-checkout ``make signoff``.
 
 Runs
 ----
@@ -118,7 +162,8 @@ signal layers, scan chains (8 chains of 1,321 to 1,330 registers, 11 lockup latc
 the clock report (88 groups in every mode at both corners, 0.554 ns over every core sink, io_clk
 capture 1.399 ns), hold buffers (2.48%, 2,230 cells), the same pins as release 1.0's, the four-state reset run, the
 RLS recursion (24 cycles), the power windows and the idle gates passed; the global route failed with
-15 tracks over capacity on 15 edges. ``make lp-check-own-cases`` and ``make lp-check-idle-gates-case``
+5 tracks over capacity on 5 edges (this record gave 15 on 15 before, which was the 14:04 layout's
+figure, by a slip in copying). ``make lp-check-own-cases`` and ``make lp-check-idle-gates-case``
 failed on every bad input as they must. SRAM advance at the slow corner (``make lp-sram-advance``): 0.03
 to 0.43 ns, every macro ahead of its registers, 0.009 to 0.19 ns at the fast corner. ``make lp-handoff``
 (15:27) wrote every view and read each back.
@@ -131,8 +176,7 @@ against 85%. Three survivors are release 2.0's (4, 15, 25 here), and two are new
 win_energy_en in reset, and 12 inverts rst_ctl in u_cg_sic's enable, which changes only when the
 combiner's clock runs. Neither shows at a pin. The row stays open in signoff/pending.
 
-Not run
--------
+Not run on candidate 2
+----------------------
 
-gatesim, rtl, size, equiv, structure, crossings, placement, grid, routing, drc, lvs, macros and goals were not run on candidate 2 (candidate 1 passed size, equiv, structure, crossings, placement and grid on the same RTL and flow); DRC and LVS of decap
-cells come from attempt 1's layout, with the same cells and flow.
+gatesim, rtl, size, equiv, structure, crossings, placement, grid, routing, drc, lvs, macros and goals were not run on candidate 2 in its own runs (candidate 1 passed size, equiv, structure, crossings, placement and grid on the same RTL and flow); the release run above ran them all on the same layout.

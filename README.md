@@ -10,12 +10,12 @@ The routed layout of release 2.1, drawn by `make lp-route-picture` from its DEF 
 Targets
 -------
 
-Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from its release run (`make signoff` of 19:47 on 2026-12-25, commit c0b9d44). Release 2.1 is still under development: its figures come from the layout of commit bf5be07, signed off in parts on 2026-12-26 (clocks, slack, electrical, power and IR from 15:08, the windows from 15:08, the RTL checks from 15:26), with its own checks of 15:09 (runs/, the record of release 2.1's sign-off). The clean-checkout `make signoff` that makes it a release has not run yet. Release 2.0's power, the baseline of release 2.1, is from the release run of 05:21 and the window runs of 12:51 and 12:54 on 2026-12-26 (runs/, the record of the low-power baseline).
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. Release 1.1's figures are from its release run (`make signoff` of 19:47 on 2026-12-25, commit c0b9d44). Release 2.1's figures are from its release run (`make signoff` of 17:38 on 2026-12-26 on a clean clone of commit bb4a253, its sign-off, its two power windows and its own checks; runs/, the record of release 2.1's sign-off). Release 2.0's power, the baseline of release 2.1, is from the release run of 05:21 and the window runs of 12:51 and 12:54 on 2026-12-26 (runs/, the record of the low-power baseline).
 
 | target | limit | release 1.1 (8.70 ns) | release 2.1 (8.00 ns) |
 |---|---|---|---|
 | core_clk | 8.70 ns (1.1), 8.00 ns (2.1) in func; 40 ns in shift and capture | 8.70 ns, uncertainty 0.261 ns | 8.00 ns, uncertainty 0.240 ns |
-| setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns | +0.038 ns func (slow corner) and +2.376 ns shift and capture; met in every mode at the slow, typical and fast corners (slack 51 of 51) |
+| setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns | +0.038, +2.376 and +2.376 ns (slow corner); met in every mode at the slow, typical and fast corners (slack 51 of 51) |
 | hold, every mode and corner | no violation | +0.033 ns at worst (fast corner) | +0.060 ns at worst (fast corner); met in every mode and corner |
 | workload power, the sign-off's power check over the whole run | 39.5 mW or less for release 2.1 | 41.8 mW | **38.381 mW**, clock tree 9.338 mW (release 2.0: 43.88 mW) |
 | packet mean: 0.165 of the block window plus 0.835 of the idle window | 10% or more below release 2.0's 16.224 mW | - | **11.230 mW**, 30.8% below (block 52.770 mW, idle 3.022 mW; release 2.0: 58.611 and 7.848 mW) |
@@ -26,22 +26,23 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
 | clock-pin slew at the typical corner | 150 ps or less (the sign-off's clock check) | 74 ps | 128 ps (clocks 18 of 18, clock_slew_ps) |
 | hold buffers | 8% of cell area or less | 2.54% | 2.48% (2,230 cells) |
 | static IR drop | 3% per rail or less | 0.37% | 0.40% (4.8 mV) |
-| decap fill | the kit's decap cells in the free rows, DRC and LVS clean | - | 61,912 cells (49,754 decap_8, 12,158 decap_4), about 1.98 nF; DRC and LVS clean with them on the first layout (12:47) |
+| decap fill | the kit's decap cells in the free rows, DRC and LVS clean | - | 61,912 cells (49,754 decap_8, 12,158 decap_4), about 1.98 nF; DRC and LVS clean with them |
 | TopMetal2 spacing, signal layers, scan shift | own checks | pass; 8 chains, 0 mismatches | pass; 8 chains of 1,321 to 1,330 registers, 0 mismatches |
-| density, DRC, LVS | the kit's rules, clean | pass, 24 of 24 | pass, 24 of 24, on the first layout of release 2.1 (12:47); not yet on this one |
+| density, DRC, LVS | the kit's rules, clean | pass, 24 of 24 | pass (DRC 3 of 3, LVS 24 of 24), with the decap cells |
 | symbol time, RLS recursion | 1,060 cycles, 24 cycles | 1,007, 24 | 1,007 and 24 (the bench at 8.00 ns on release 2.1's RTL) |
 | die area, pads, pins | release 1.0's | 2,487 um square | the same outline; bond map identical (doc/bond_map_125lp.rst) |
-| global route | no overflow | 11 tracks on 10 edges: open | 15 tracks on 15 edges, 0 detailed-route violations: open |
+| global route | no overflow | 11 tracks on 10 edges: open | 5 tracks on 5 edges, 0 detailed-route violations: open after three attempts (1 track at best) |
 | mutants | 85% of 30 | 83%: open | 83% (25 of 30): open |
+| gate-level runs, coverage | every bench run on both netlists; 90% of lines and branches | 22 of 22; 98.1% and 97.7% | 22 of 22; 98.1% and 97.6% |
 | cells | 62,000 | 59,768 logic cells | 59,594 logic cells, 10,629 flops, 860 clock gates (852 of synthesis); 76,119 placed cells |
 
 Open items
 ----------
 
-- Release 2.1 has not had its clean-checkout `make signoff`: gatesim, the RTL match, routing, DRC, LVS and the goals check have not run on its final layout, and its release hashes do not exist yet.
+- Every release run ends SIGNOFF OPEN on the same two rows below, so `make signoff` fails on the verdicts after running everything; release 2.1's run (17:38 on 2026-12-26) passed the other 26 checks.
 - Mutation score 83% (25 of 30) on every release; the bench is locked, and no survivor changes an output at any pin (signoff/pending, the record on mutants in runs/).
 - The sign-off's top-layer check counts the bond pads' TopMetal2 pins as signal routing, a fault of the command; `make check-signal-layers` and its `eco-`, `g125-` and `lp-` forms stand in.
-- Global route overflow: 11 tracks on release 1.0 and 1.1, 13 on release 2.0, 15 on release 2.1, each against the router's capacity after the flow's layer adjustments, with 0 detailed-route violations. Nothing was tried on release 2.1's own layout.
+- Global route overflow: 11 tracks on release 1.0 and 1.1, 13 on release 2.0, 5 on release 2.1, each against the router's capacity after the flow's layer adjustments, on gcell edges cut by a macro edge with real tracks free, and 0 detailed-route violations. Three attempts on release 2.1 (more rounds, lower Metal2/Metal3 adjustments, keep-outs at the sample channels' mouths) left 1 track at best (runs/, the record of release 2.1's layouts).
 
 Documents
 ---------
