@@ -126,7 +126,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The plan put the three-release sign-off side by side with the jobs split (3.5 to 4 hours on 15 cores). Each sign-off run holds about 10 GB in its own process besides the DRC, LVS and simulation tools of its jobs, and three side by side need more than the machine's 48 GB: the kernel killed release 1.1's run at 02:33 in the release run of 01:15 on 2026-12-26, after its timing, clocks, coverage and bench had passed, so it gave no verdict.
      - serious
      - make signoff runs releases 2.0 and 1.0 side by side with 7 jobs each and starts release 1.1 when either has ended.
-     - make signoff of 05:21 on 2026-12-26 on a clean clone of commit 287ba6b: the two runs side by side peaked at 45,560 of 48,327 MiB, nothing was killed, and the three verdicts came after 309 minutes (the record of the three releases' sign-off).
+     - make signoff of 05:21 on 2026-12-26 on a clean clone of commit 287ba6b: the two runs side by side peaked at 45,560 of 48,327 MiB, nothing was killed, and the three verdicts came after 309 minutes (the record of the three releases' sign-off). Release 2.1's release run (make signoff of 17:38 on 2026-12-26, commit bb4a253) ran releases 2.1 and 1.0 side by side, peaked at 40,357 MiB in 30-second samples and gave the three verdicts after 276 minutes.
    * - P-1
      - The sign-off's power check averages the whole workload run, in which the block is 16.5 ms (73%) and the idle SPI read-out 5.7 ms (25%), while in use the chip works 16.5 ms of each 100 ms packet. 1 mW saved while working lowers the whole-run figure by 0.73 mW but the packet mean by 0.17 mW, so a saving made only in the block can meet 39.5 mW and save under 10% of a packet's energy.
      - serious

@@ -38,6 +38,14 @@ routed netlists); coverage 98.1% of lines and 97.6% of branches; bench_symbol_cy
 6,185,169 um2. The same layout as candidate 2 below (its DEF has the same SHA-256, bbea80c286bed90c),
 so the figures of candidate 2 stand unchanged.
 
+The other verdicts of the run: release 1.0 SIGNOFF OPEN (26 passed; open: mutants, routing) and
+release 1.1 SIGNOFF OPEN (27 passed; open: mutants, routing), each on its two pending rows, with
+every own check of both passing; releases 1.0, 1.1 and 2.0 rebuilt byte for byte against their
+release hashes. Release 1.1's run ended at 22:13 and the make target at 22:13:38, 276 minutes after
+the start, failing on the verdicts as every release run has; memory peaked at 40,357 of 48,327 MiB
+in 30-second samples (19:35), with releases 2.1 and 1.0 side by side. The lock check was not
+applicable in the clone, which has no lock folder beside it; CI compares the lock.
+
 Own checks of release 2.1 in this run: utilization (56.0% of the core less macros), TopMetal2 spacing,
 signal layers, scan chains, scan shift, the clock report (88 groups in 3 modes at 2 corners, 0
 failed), hold buffers (2,230 cells, 2.48%), the same pins as release 1.0's, the four-state reset run,

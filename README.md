@@ -65,13 +65,13 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every bench run, mutants and coverage); the ECO's checks (the patched copy, its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on release 1.0's RTL); the lock and design checks of releases 2.0 and 2.1; and the layout flow of release 2.1 through global placement: the low-power copy, synthesis at 8.00 ns with its gating file, floorplan and global placement with their checks, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit 601d55b with an empty HOME, .ci/run passed in 23 minutes (16:49 to 17:12 on 2026-12-26).
+It runs the model's tests; the sign-off's checks of release 1.0's RTL (lock, design description, every bench run, mutants and coverage); the ECO's checks (the patched copy, its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on release 1.0's RTL); the lock and design checks of releases 2.0 and 2.1; and the layout flow of release 2.1 through global placement: the low-power copy, synthesis at 8.00 ns with its gating file, floorplan and global placement with their checks, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit 85d61c2 with an empty HOME, .ci/run passed in 18 minutes (22:01 to 22:19 on 2026-12-26).
 
 The sign-off, outside CI:
 
     make signoff
 
-It builds every release from a clean checkout: release 1.0 from synthesis to the GDS, release 1.1 (the ECO stage on it) and release 2.0, each checked byte for byte against the hashes of its release run in runs/, and release 2.1 from the low-power copy to its GDS. It runs `signoff run` on releases 2.1 and 1.0 side by side, then on release 1.1 and on release 2.1's two power windows as soon as either has ended. Release 2.0 is checked byte for byte only, and its verdict is that of its release run (SIGNOFF OPEN, runs/, the record of the three releases' sign-off), because release 2.1 replaces it. The project's own checks run on every layout and RTL, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: utilization, TopMetal2 spacing, signal layers, scan chains and a scan shift simulation, the four-state reset run, the clock report over every sink and per SRAM group in every mode at both corners, hold-buffer area and the RLS recursion; for release 1.1 also its cells, pins and tree against release 1.0's; for release 2.1 also its global route, the same pins as release 1.0's, the power windows, the idle gates and the packet mean. The target fails unless the three verdicts are SIGNOFF PASS and every own check passes, after running everything. The last such run (05:21 on 2026-12-26, three releases) took 309 minutes with a memory peak of 45.6 of 48.3 GB. `make check-own-cases`, `make eco-check-own-cases` and `make lp-check-own-cases` show the own checks failing on their bad inputs.
+It builds every release from a clean checkout: release 1.0 from synthesis to the GDS, release 1.1 (the ECO stage on it) and release 2.0, each checked byte for byte against the hashes of its release run in runs/, and release 2.1 from the low-power copy to its GDS, checked against its own release hashes. It runs `signoff run` on releases 2.1 and 1.0 side by side, then on release 1.1 and on release 2.1's two power windows as soon as either has ended. Release 2.0 is checked byte for byte only, and its verdict is that of its release run (SIGNOFF OPEN, runs/, the record of the three releases' sign-off), because release 2.1 replaces it. The project's own checks run on every layout and RTL, each printing `OWN CHECK PASS` or `OWN CHECK FAIL`: utilization, TopMetal2 spacing, signal layers, scan chains and a scan shift simulation, the four-state reset run, the clock report over every sink and per SRAM group in every mode at both corners, hold-buffer area and the RLS recursion; for release 1.1 also its cells, pins and tree against release 1.0's; for release 2.1 also its global route, the same pins as release 1.0's, the power windows, the idle gates and the packet mean. The target fails unless the three verdicts are SIGNOFF PASS and every own check passes, after running everything. The last such run, release 2.1's release run (17:38 on 2026-12-26 on a clean clone of commit bb4a253), took 276 minutes, 22 of them building the four releases, with a memory peak of 40.4 of 48.3 GB in 30-second samples; it gave SIGNOFF OPEN for releases 1.0, 1.1 and 2.1 on the same two rows, every own check passed but release 2.1's global route, and releases 1.0, 1.1 and 2.0 rebuilt byte for byte. `make check-own-cases`, `make eco-check-own-cases` and `make lp-check-own-cases` show the own checks failing on their bad inputs.
 
 | target | does |
 |---|---|
