@@ -16,7 +16,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
 |---|---|---|---|
 | core_clk | 8.70 ns (1.1), 8.00 ns (2.1) in func; 40 ns in shift and capture | 8.70 ns, uncertainty 0.261 ns | 8.00 ns, uncertainty 0.240 ns |
 | setup, func, shift and capture | no violation | +0.539, +2.037 and +2.037 ns | +0.038, +2.376 and +2.376 ns (slow corner); met in every mode at the slow, typical and fast corners (slack 51 of 51) |
-| hold, every mode and corner | no violation | +0.033 ns at worst (fast corner) | +0.060 ns at worst (fast corner); met in every mode and corner |
+| hold, every mode and corner | no violation | +0.033 ns at worst (fast corner) | +0.059 ns at worst (fast corner); met in every mode and corner |
 | workload power, the sign-off's power check over the whole run | 39.5 mW or less for release 2.1 | 41.8 mW | **38.381 mW**, clock tree 9.338 mW (release 2.0: 43.88 mW) |
 | packet mean: 0.165 of the block window plus 0.835 of the idle window | 10% or more below release 2.0's 16.224 mW | - | **11.230 mW**, 30.8% below (block 52.770 mW, idle 3.022 mW; release 2.0: 58.611 and 7.848 mW) |
 | core_clk insertion from the pad | 3.5 ns or less | 2.04 to 2.25 ns | 1.99 to 2.55 ns (func, slow corner), at most 2.55 ns in every mode |
