@@ -24,9 +24,10 @@ module tdfe_rls_recursion_check (
   end
 
   // EDGES
-  // The read data register takes the last entry at the edge before last_entry is seen, and the
-  // write register takes the first updated entry at the edge before p0_wr_en or p1_wr_en is seen.
-  // clk is gated, so the time between those edges is counted in core_clk periods.
+  // The read data register takes the last entry at the edge before last_entry is seen. The write
+  // register drives the macro's write port directly, so the macro writes the first updated entry at
+  // the edge at which p0_wr_en or p1_wr_en is first seen. clk is gated, so the time between those
+  // edges is counted in core_clk periods.
   always @(posedge clk) begin
     int cycles;
     if (rst !== 1'b0) begin
@@ -36,7 +37,7 @@ module tdfe_rls_recursion_check (
       start_edge = previous_edge;
     end else if (open && (p0_wr_en || p1_wr_en)) begin
       open = 1'b0;
-      cycles = $rtoi((previous_edge - start_edge) / core_period + 0.5);
+      cycles = $rtoi(($realtime - start_edge) / core_period + 0.5);
       rls_recursions++;
       if (cycles > rls_recursion_max)
         rls_recursion_max = cycles;
