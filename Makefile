@@ -1134,7 +1134,7 @@ sram-advance: $(EXTRACT_STAMP)
 # flow runs for release 2.1 as lp-TARGET: lp-place, lp-chip-gds, lp-route-report and so on.
 G125LP_BUILD := $(BUILD)/g125lp
 LP_SRC := $(G125LP_BUILD)/src
-LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
+LP_PATCHES := $(sort $(wildcard lowpower/*.patch)) $(sort $(wildcard repairs/*.patch))
 LP_SOURCE_STAMP := $(G125LP_BUILD)/stamp.source.$(call hash_of,$(LP_PATCHES),$(ECO_SOURCE_STAMP) $(LP_PATCHES))
 G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl flow/branch_balance.tcl
 # Release 2.0's floorplan unchanged. Partial keep-outs at the east corners of the sample memories,
