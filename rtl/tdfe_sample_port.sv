@@ -70,6 +70,7 @@ module tdfe_sample_port (
       loading_q <= 1'b0;
     end else if (overrun) begin
       loading_q <= 1'b0;
+      pending_q <= 1'b0;
     end else if (frame_byte) begin
       byte_count_q <= byte_count_q + 13'd1;
       case (byte_count_q[1:0])

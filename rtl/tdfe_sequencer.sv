@@ -344,16 +344,13 @@ module tdfe_sequencer (
           end
         end
 
+        // Every pass drains, since the next pass's a-priori input may only open once the decoder has
+        // taken the last LLR of this one.
         PASS_END: begin
           if (end_ready && !llr_due && hold_count == 2'd0 && !snap_en) begin
-            if (last_pass) begin
-              state      <= DRAIN;
-              drain_seen <= 1'b0;
-              drain_wait <= 4'd0;
-            end else begin
-              state <= PASS_START;
-              pass  <= pass + 2'd1;
-            end
+            state      <= DRAIN;
+            drain_seen <= 1'b0;
+            drain_wait <= 4'd0;
           end
         end
 
@@ -368,8 +365,13 @@ module tdfe_sequencer (
             drain_wait <= drain_wait + 4'd1;
           end
           if (drain_wait == 4'd8 && drained_sync) begin
-            state      <= IDLE;
-            block_done <= 1'b1;
+            if (last_pass) begin
+              state      <= IDLE;
+              block_done <= 1'b1;
+            end else begin
+              state <= PASS_START;
+              pass  <= pass + 2'd1;
+            end
           end
         end
 

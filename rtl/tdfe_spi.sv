@@ -19,6 +19,8 @@ module tdfe_spi (
   logic [15:0] shift_out;
   logic [7:0]  command;
   logic        ack_sync;
+  logic        req_pending;
+  logic        read_issued;
   logic        edge_8;
   logic        edge_16;
   logic        edge_24;
@@ -33,6 +35,7 @@ module tdfe_spi (
   assign edge_8      = (edge_count == 6'd7);
   assign edge_16     = (edge_count == 6'd15);
   assign edge_24     = (edge_count == 6'd23);
+  assign req_pending = (ack_sync != hold_toggle);
 
   tdfe_sync u_ack_sync (
     .clk (spi_clk),
@@ -45,9 +48,10 @@ module tdfe_spi (
   // clear so that scan controls every flop.
   always_ff @(posedge spi_clk or posedge frame_clear) begin
     if (frame_clear) begin
-      edge_count <= 6'd0;
-      shift_in   <= 23'd0;
-      shift_out  <= 16'd0;
+      edge_count  <= 6'd0;
+      shift_in    <= 23'd0;
+      shift_out   <= 16'd0;
+      read_issued <= 1'b0;
     end else if (!spi_cs_n) begin
       if (edge_count != 6'd63) begin
         edge_count <= edge_count + 6'd1;
@@ -55,8 +59,12 @@ module tdfe_spi (
       if (edge_count < 6'd23) begin
         shift_in <= {shift_in[21:0], spi_mosi};
       end
+      if (edge_8) begin
+        read_issued <= !command[7] && !req_pending;
+      end
+      // A read that found a request outstanding issued none, so it sends 0 and not an older answer.
       if (edge_16 && !shift_in[14]) begin
-        shift_out <= (ack_sync == hold_toggle) ? ack_data : 16'd0;
+        shift_out <= (read_issued && !req_pending) ? ack_data : 16'd0;
       end else begin
         shift_out <= {shift_out[14:0], 1'b0};
       end
@@ -66,13 +74,14 @@ module tdfe_spi (
   assign spi_miso = shift_out[15];
 
   // HOLDING REGISTER
-  // Nothing clears it, so that the end of a frame never flips the request a second time.
+  // Nothing clears it, so that the end of a frame never flips the request a second time. No request
+  // is issued while one is outstanding, since a second flip would make both look answered.
   always_ff @(posedge spi_clk) begin
-    if (!spi_cs_n && edge_8 && !command[7]) begin
+    if (!spi_cs_n && edge_8 && !command[7] && !req_pending) begin
       hold_toggle <= ~hold_toggle;
       hold_write  <= 1'b0;
       hold_addr   <= command[6:0];
-    end else if (!spi_cs_n && edge_24 && shift_in[22]) begin
+    end else if (!spi_cs_n && edge_24 && shift_in[22] && !req_pending) begin
       hold_toggle <= ~hold_toggle;
       hold_write  <= 1'b1;
       hold_addr   <= shift_in[21:15];
