@@ -599,65 +599,65 @@ module tdfe_rls #(
     assign init_one[b] = init_entry[b][7:4] == init_entry[b][3:0] && tap_enable[{chan, init_entry[b][7:4]}];
   end
 
-  logic wr_update [2];
-  logic wr_first;
+  logic       init_write;
+  logic [8:0] init_write_addr;
+  logic       init_write_one [2];
 
   always_ff @(posedge clk) begin
     if (rst_ctl) begin
-      p0_wr_en <= 1'b0;
-      p1_wr_en <= 1'b0;
-      wr_update[0] <= 1'b0;
-      wr_update[1] <= 1'b0;
-      wr_first <= 1'b0;
+      init_write <= 1'b0;
     end else begin
-      p0_wr_en <= state == INIT;
-      p1_wr_en <= state == INIT;
-      wr_update[0] <= 1'b0;
-      wr_update[1] <= 1'b0;
-      wr_first <= 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        if (lane_p_valid[l] && upd_valid_d[l][9]) begin
-          if (upd_bank_d[l][9]) begin
-            p1_wr_en <= 1'b1;
-            wr_update[1] <= 1'b1;
-          end else begin
-            p0_wr_en <= 1'b1;
-            wr_update[0] <= 1'b1;
-          end
-          if (lane_p_first[l]) begin
-            wr_first <= 1'b1;
-          end
-        end
-      end
+      init_write <= state == INIT;
     end
+    init_write_addr <= init_addr;
+    init_write_one[0] <= init_one[0];
+    init_write_one[1] <= init_one[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (state == INIT) begin
-      p0_wr_addr <= init_addr;
-      p1_wr_addr <= init_addr;
-      p0_wr_data <= init_one[0] ? 32'h4000_0000 : 32'h0;
-      p1_wr_data <= init_one[1] ? 32'h4000_0000 : 32'h0;
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_p_valid[l] && upd_valid_d[l][9]) begin
-        if (upd_bank_d[l][9]) begin
-          p1_wr_addr <= upd_addr_d[l][9];
-          p1_wr_data <= lane_p_new[l*32 +: 32];
-        end else begin
-          p0_wr_addr <= upd_addr_d[l][9];
-          p0_wr_data <= lane_p_new[l*32 +: 32];
-        end
-      end
-    end
+  // The lanes' new entries drive the macros' write ports without a register, so that the
+  // recursion meets its 24 cycles. Only the normalization, the saturation and the INIT select lie
+  // between the q2 register and the pins. With two sweep lanes lane b writes only memory b, and a
+  // single sweep lane writes both.
+  logic        upd_write [2];
+  logic        wr_en [2];
+  logic [8:0]  wr_addr [2];
+  logic [31:0] wr_data [2];
+  logic [31:0] upd_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    localparam int WRITER = SWEEP_LANES == 2 ? b : 0;
+
+    assign upd_write[b] = lane_p_valid[WRITER] && upd_valid_d[WRITER][9] && upd_bank_d[WRITER][9] == 1'(b);
+    assign upd_data[b] = lane_p_new[WRITER*32 +: 32];
+    assign wr_en[b] = init_write || upd_write[b];
+    assign wr_addr[b] = init_write ? init_write_addr : upd_addr_d[WRITER][9];
+    assign wr_data[b] = init_write ? {1'b0, init_write_one[b], 30'd0} : upd_data[b];
   end
+
+  assign p0_wr_en = wr_en[0];
+  assign p0_wr_addr = wr_addr[0];
+  assign p0_wr_data = wr_data[0];
+  assign p1_wr_en = wr_en[1];
+  assign p1_wr_addr = wr_addr[1];
+  assign p1_wr_data = wr_data[1];
 
   // MAGNITUDE FLAGS OF THE NEW ENTRIES
-  // Taken from the write registers, so the end of a channel is seen one cycle after its last write.
+  // The flags take each entry at the edge at which its macro writes it. The exponent reads them
+  // two cycles after the channel's last write, well before the next channel's first write clears them.
+  logic       wr_first;
   logic [2:0] part_flags [2];
   logic       flag_big;
   logic       flag_mid;
   logic       flag_nonzero;
+
+  always_comb begin
+    wr_first = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_p_valid[l] && upd_valid_d[l][9] && lane_p_first[l]) begin
+        wr_first = 1'b1;
+      end
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_flags
     logic signed [15:0] part_i;
@@ -666,12 +666,12 @@ module tdfe_rls #(
     logic               mid;
     logic               nonzero;
 
-    assign part_i = b == 0 ? $signed(p0_wr_data[31:16]) : $signed(p1_wr_data[31:16]);
-    assign part_q = b == 0 ? $signed(p0_wr_data[15:0]) : $signed(p1_wr_data[15:0]);
+    assign part_i = $signed(upd_data[b][31:16]);
+    assign part_q = $signed(upd_data[b][15:0]);
     assign big = part_i >= 16'sd16384 || part_i <= -16'sd16384 || part_q >= 16'sd16384 || part_q <= -16'sd16384;
     assign mid = part_i >= 16'sd8192 || part_i <= -16'sd8192 || part_q >= 16'sd8192 || part_q <= -16'sd8192;
     assign nonzero = part_i != 16'sd0 || part_q != 16'sd0;
-    assign part_flags[b] = wr_update[b] ? {big, mid, nonzero} : 3'b000;
+    assign part_flags[b] = upd_write[b] ? {big, mid, nonzero} : 3'b000;
   end
 
   always_ff @(posedge clk) begin
