@@ -37,7 +37,7 @@ hash_of = $(shell (cat $(1) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_GATING)
 SYNTH_HASH := $(call hash_of,$(SYNTH_INPUTS),$(LANES) $(RTL_FILES))
-FLOOR_INPUTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/floorplan.py flow/pdn.tcl flow/scan_replace.tcl flow/make_tracks.tcl \
+FLOOR_INPUTS := $(sort flow/config.mk flow/config_125.mk $(FLOW_CONFIG)) flow/floorplan.py flow/pdn.tcl flow/scan_replace.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/sdc_check.tcl
 FLOOR_HASH := $(call hash_of,$(FLOOR_INPUTS),$(SYNTH_HASH) $(FLOORPLAN_ARGS))
 PLACE_HASH := $(call hash_of,flow/place_checks.tcl flow/write_def.tcl,$(FLOOR_HASH))
@@ -1137,12 +1137,12 @@ LP_SRC := $(G125LP_BUILD)/src
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch)) $(sort $(wildcard repairs/*.patch))
 LP_SOURCE_STAMP := $(G125LP_BUILD)/stamp.source.$(call hash_of,$(LP_PATCHES),$(ECO_SOURCE_STAMP) $(LP_PATCHES))
 G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower.tcl flow/branch_balance.tcl
-# Release 2.0's floorplan unchanged. Partial keep-outs at the east corners of the sample memories,
-# where the sample pairs' channels open (flow/floorplan.py --mouth-keepouts), moved the last global
-# route overflow to u_p1's north corners rather than removing it (runs/, the record of release
-# 2.1's layouts, gives the attempts).
-G125LP_FLOORPLAN :=
-G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
+# Release 2.0's floorplan with partial keep-outs at the east corners of u_sample0 and u_sample1,
+# where their channel opens (flow/floorplan.py --mouth-keepouts). Without them the regressor's
+# multiplexers gathered in that mouth and global route ended 728 tracks over capacity there (runs/,
+# the record of release 2.2).
+G125LP_FLOORPLAN := --mouth-keepouts u_sample0,u_sample1
+G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125lp.mk \
   ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
   SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125LP_FLOORPLAN)" \
   SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3
@@ -1171,7 +1171,7 @@ lp-%: $(LP_SOURCE_STAMP)
 G125LP_DESIGN := $(G125LP_BUILD)/design.json
 
 lp-design: $(LP_SOURCE_STAMP)
-	python3 scripts/grade_design.py --base $(LP_SRC)/design.json --period 8.00 --config flow/config_125.mk \
+	python3 scripts/grade_design.py --base $(LP_SRC)/design.json --period 8.00 --config flow/config_125lp.mk \
 	  --sdc constraints/func_125.sdc --out $(G125LP_DESIGN)
 
 # POWER WINDOWS

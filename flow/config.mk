@@ -42,7 +42,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
-# Timing-driven global placement is off on this kit while scan flops are in the netlist.
+# Timing-driven global placement is off here, and release 2.2 turns it on (flow/config_125lp.mk).
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

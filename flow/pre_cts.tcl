@@ -1,8 +1,26 @@
+# TEST CLOCK MUX PLACES
+# Each test clock mux joins its clock pad's net to the core_clk pad's, and the three pads sit in
+# the south-west corner. Global placement puts a mux at the centre of its registers, up to 1.2 mm
+# away, and the test path then hangs on a long wire from the core_clk root whose placement estimate
+# came out 0.9 ns slower than routed, so the test clock delay below fell short. Each mux goes to
+# the core's edge beside its own pad, and the tree step legalizes it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach {mux_name pad_name} {u_io_clk_mux.u_cell u_pad_io_clk u_spi_clk_mux.u_cell u_pad_spi_sclk} {
+  set pad_box [[$block findInst $pad_name] getBBox]
+  set mux [$block findInst $mux_name]
+  set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$mux getMaster] getWidth]))}]
+  $mux setLocation $x [$core yMin]
+  $mux setPlacementStatus PLACED
+  utl::info FLW 939 [format "%s placed beside %s at (%.1f, %.1f) um" $mux_name $pad_name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns [$core yMin]]]
+}
+
 # TEST CLOCK MUXES
 # The tree builder follows core_clk through the test clock muxes and balances the io_clk and
 # spi_clk registers with the core. Their test inputs are taken off while the trees are built,
 # so that each clock gets a tree of its own, and joined again after (flow/post_cts.tcl).
-set block [ord::get_db_block]
 set ::test_clock_inputs {}
 foreach mux_name {u_io_clk_mux.u_cell u_spi_clk_mux.u_cell} {
   set test_input [[$block findInst $mux_name] findITerm A1]
