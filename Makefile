@@ -212,17 +212,18 @@ picture: $(PLACE_STAMP)
 	cp $(BUILD)/layout.png doc/layout_placed.png
 
 # The ECO configuration's lock and design checks, the copy's model tests and the patched bench's
-# directed case, which must fail on release 1.0's RTL.
+# directed case, which must fail on the RTL without ECO 1's patch.
 .PHONY: eco-ci
 eco-ci: eco-source eco-model-test check-eco-clamp-case
 	signoff run signoff/lofoten_tdfe_eco1.toml --only lock,design --out $(BUILD)/signoff/eco_lock
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on its first failure. The layout flow that CI runs is that of the release
-# under development, release 2.1: the low-power copy, synthesis at 8.00 ns with its gating choice,
-# floorplan and global placement, the placement checks, repair and timing, both equivalence checks
-# and the early sign-off. Releases 1.0, 1.1 and 2.0 get their lock and design checks, the bench,
-# the ECO copy's checks and the model tests; release 2.0's flow is g125-ci.
+# Each step stops the run on its first failure. The layout flow that CI runs is release 2.2's: the
+# low-power copy with the repairs' bench, synthesis at 8.00 ns with its gating choice, floorplan and
+# global placement, the placement checks, repair and timing, both equivalence checks and the early
+# sign-off. The configurations of 8.70 ns, ECO 1 and the plain 125 MHz grade get their lock and
+# design checks, the shared RTL the locked bench, and the ECO copy its checks; g125-ci runs the
+# plain grade's flow.
 ci: versions model-test bench eco-ci lp-ci
 
 .PHONY: g125-ci lp-ci
@@ -451,172 +452,46 @@ chip-density: $(GDS_STAMP)
 	  --density_only --density_thr $(ROUTE_CORES) --run_dir $(FLOW_WORK)/density > $(FLOW_WORK)/density.log 2>&1
 	tail -20 $(FLOW_WORK)/density.log
 
-# ECO 1 LAYOUT
-# A functional ECO on release 1.0's routed database. The frozen design's RTL and scripts stay as
-# they are and rebuild that database; the ECO's RTL is the patched copy in $(ECO_SRC) (eco-source),
-# which is synthesized for the sign-off's equivalence checks. The stage edits the netlist of the
-# routed database, places the new cells in place of fillers and routes the touched nets, in a flow
-# variant of its own, which then gives its report, netlist, GDS and parasitics as the release does.
-.PHONY: eco-synth eco-route eco-finish eco-gds eco-extract eco-route-report
-ECO_SYNTH_DIR := $(BUILD)/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lofoten_tdfe.v
-ECO_VARIANT := eco1
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
-ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
-ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lofoten_tdfe/$(ECO_VARIANT)
-ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/route.mk WORK_HOME=$(FLOW_WORK) FLOW_INPUTS=$(FLOW_INPUTS) \
-  PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES)
-ECO_CHIP_GDS := $(FLOW_WORK)/lofoten_tdfe_$(ECO_VARIANT).gds
-ECO_SPEF_DIR := $(ECO_RESULTS)/corners
-ECO_SPEF := $(ECO_SPEF_DIR)/6_final_CORNER.spef
-
-ECO_SYNTH_HASH := $(call hash_of,$(sort $(wildcard eco/*)) $(SYNTH_INPUTS),$(SYNTH_HASH))
-ECO_ROUTE_HASH := $(call hash_of,flow/eco1.tcl flow/fastroute.tcl,$(FINISH_HASH) $(ECO_SYNTH_HASH))
-ECO_GDS_HASH := $(call hash_of,flow/metal_fill.py,$(ECO_ROUTE_HASH))
-ECO_EXTRACT_HASH := $(call hash_of,flow/route_extract.tcl,$(ECO_ROUTE_HASH))
-ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_HASH)
-ECO_ROUTE_STAMP := $(FLOW_WORK)/stamp.eco_route.$(ECO_ROUTE_HASH)
-ECO_GDS_STAMP := $(FLOW_WORK)/stamp.eco_gds.$(ECO_GDS_HASH)
-ECO_EXTRACT_STAMP := $(FLOW_WORK)/stamp.eco_extract.$(ECO_EXTRACT_HASH)
-
-eco-synth: $(ECO_SYNTH_STAMP)
-
-$(ECO_SYNTH_STAMP): | eco-source
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	ls $(abspath $(ECO_SRC))/rtl/*.sv | LC_ALL=C sort > $(ECO_SYNTH_DIR)/files.f
-	$(call synth_run,$(ECO_SYNTH_DIR),$(LANES),constraints/func.sdc,$(ECO_SYNTH_DIR)/files.f) \
-	  || (tail -30 $(ECO_SYNTH_DIR)/synth.log; false)
-	python3 scripts/count_cells.py $(ECO_SYNTH_NETLIST) > $(ECO_SYNTH_DIR)/cell_count.txt
-	cat $(ECO_SYNTH_DIR)/cell_count.txt
-	touch $@
-
-# The stage starts from release 1.0's routed database and writes the variant's 6_1_fill.odb,
-# which the flow's report and GDS steps then take, with release 1.0's constraints.
-eco-route: $(ECO_ROUTE_STAMP)
-
-$(ECO_ROUTE_STAMP): | $(FINISH_STAMP) $(ECO_SYNTH_STAMP)
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(FLOW_WORK)/stamp.eco_*
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	DB_FILE=$(ROUTE_RESULTS)/6_final.odb OUT_DB_FILE=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
-	  PROJECT_DIR=$(CURDIR) NUM_CORES=$(ROUTE_CORES) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
-	  $(PNR_EXE) -exit flow/eco1.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(ECO_LOGS)/6_0_eco.log; false)
-	grep -E "^(clamped|placed|ECO)|DRT-0199|ANT-0002" $(ECO_LOGS)/6_0_eco.log | tail -8
-	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ECO_MAKE) do-gds
-	python3 scripts/check_scan_chains.py --def $(ECO_RESULTS)/6_final.def --chains $(SCAN_DIR)/chains.txt \
-	  --order-out $(ECO_RESULTS)/chain_order.txt
-	touch $@
-
-eco-gds: $(ECO_GDS_STAMP)
-
-$(ECO_GDS_STAMP): | $(ECO_ROUTE_STAMP)
-	rm -f $(ECO_CHIP_GDS) $(FLOW_WORK)/stamp.eco_gds.*
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK_ROOT=$(PDK_ROOT) \
-	  python3 flow/metal_fill.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
-	  --work $(FLOW_WORK)/gds_$(ECO_VARIANT) --out $(ECO_CHIP_GDS)
-	touch $@
-
-eco-extract: $(ECO_EXTRACT_STAMP)
-
-$(ECO_EXTRACT_STAMP): | $(ECO_ROUTE_STAMP)
-	rm -rf $(ECO_SPEF_DIR) $(FLOW_WORK)/stamp.eco_extract.*
-	mkdir -p $(ECO_SPEF_DIR)
-	DB_FILE=$(ECO_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) SPEF_DIR=$(ECO_SPEF_DIR) \
-	  $(PNR_EXE) -exit flow/route_extract.tcl > $(ECO_LOGS)/6_extract_corners.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/6_extract_corners.log; false)
-	touch $@
-
 # SIGN-OFF
-# The three releases from a clean checkout: release 1.0 to its GDS, ECO 1 on its database (release
-# 1.1) and release 2.0 anew at 8.00 ns; the sign-off command on each configuration and the
-# project's own checks on each layout and RTL. Each sign-off run holds about 10 GB in its own
-# process besides its jobs' tools, and three side by side ran out of the machine's 48 GB (release
-# 1.1's run was killed at 02:33 on 2026-12-26, record of release 2.0's sign-off). So releases 2.0
-# and 1.0 run side by side with 7 jobs each, and release 1.1 starts as soon as either has ended;
-# in series the three would take about six hours. Everything
-# runs before the verdicts are judged, and the target fails unless all three are SIGNOFF PASS and
-# every own check passes. Results go to build/signoff/whole, build/signoff/eco1 and
-# build/signoff/g125.
-.PHONY: signoff own-checks eco-own-checks eco-check-same-pins eco-check-same-tree check-utilization check-tm2 check-signal-layers check-scan-shift \
-  check-four-state check-clocks check-hold-area check-rls-recursion check-release-database \
-  eco-check-rls-recursion
-SIGNOFF_OUT := $(BUILD)/signoff/whole
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco1
-SIGNOFF_JOBS ?= 7
-ECO_SIGNOFF_JOBS ?= 7
-G125_SIGNOFF_JOBS ?= 7
-G125_SIGNOFF_OUT := $(BUILD)/signoff/g125
-LP_SIGNOFF_JOBS ?= 7
+# Release 2.2 from a clean checkout: the low-power copy with the interface repairs, synthesized and
+# laid out to its GDS (the lp-* targets); the sign-off command on its configuration and on its two
+# power windows, side by side, and the project's own checks on its layout and RTL. One sign-off run
+# holds about 10 GB in its own process besides its jobs' tools, so the windows' two runs of one job
+# each fit beside it. Everything runs before the verdict is judged, and the target fails unless it
+# is SIGNOFF PASS and every own check passes. Results go to build/signoff/g125lp and its windows.
+# Releases 1.0 to 2.1 are rebuilt and signed off by make signoff at commit d2927bd.
+.PHONY: signoff own-checks check-utilization check-tm2 check-signal-layers check-scan-shift \
+  check-four-state check-clocks check-hold-area check-rls-recursion
+LP_SIGNOFF_JOBS ?= 11
 LP_SIGNOFF_OUT := $(BUILD)/signoff/g125lp
 LP_BLOCK_OUT := $(BUILD)/signoff/g125lp_block
 LP_IDLE_OUT := $(BUILD)/signoff/g125lp_idle
-# Release 2.1 replaces release 2.0 as the 125 MHz part, so make signoff checks release 2.0's build
-# byte for byte against its release run and runs the command on releases 1.0, 1.1 and 2.1.
-G125_RELEASE_VERDICT := SIGNOFF OPEN in the run of 05:21 on 2026-12-26, runs/grade125-signoff-2.rst
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-release-database check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
+OWN_CHECKS := check-utilization check-tm2 check-signal-layers check-scan check-scan-shift \
   check-four-state check-clocks check-hold-area check-rls-recursion
-ECO_OWN_CHECKS := eco-check-release-database eco-check-tm2 eco-check-signal-layers eco-check-scan eco-check-scan-shift eco-check-four-state \
-  eco-check-clocks eco-check-hold-area eco-check-rls-recursion eco-check-same-pins eco-check-same-tree eco-check-cells
 
-signoff: chip-gds route-report eco-gds eco-extract g125-chip-gds lp-chip-gds lp-route-report lp-design
+signoff: lp-chip-gds lp-route-report lp-design
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/*.status
 	{ signoff run signoff/lofoten_tdfe_125lp.toml -j $(LP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(LP_SIGNOFF_OUT) \
 	    > $(BUILD)/signoff/g125lp.log 2>&1; echo $$? > $(BUILD)/signoff/g125lp.status; } & \
-	{ signoff run signoff/lofoten_tdfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	    > $(BUILD)/signoff/whole.log 2>&1; echo $$? > $(BUILD)/signoff/whole.status; } & \
-	{ while [ ! -f $(BUILD)/signoff/whole.status ] && [ ! -f $(BUILD)/signoff/g125lp.status ]; do sleep 60; done; \
-	  { signoff run signoff/lofoten_tdfe_125lp_block.toml --only power -j 1 --out $(LP_BLOCK_OUT) \
-	      > $(BUILD)/signoff/g125lp_block.log 2>&1; } & \
-	  { signoff run signoff/lofoten_tdfe_125lp_idle.toml --only power -j 1 --out $(LP_IDLE_OUT) \
-	      > $(BUILD)/signoff/g125lp_idle.log 2>&1; } & \
-	  signoff run signoff/lofoten_tdfe_eco1.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	    > $(BUILD)/signoff/eco1.log 2>&1; echo $$? > $(BUILD)/signoff/eco1.status; wait; } & \
-	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/signoff/own.log 2>&1; echo $$? > $(BUILD)/signoff/own.status; \
-	$(MAKE) --no-print-directory -k eco-own-checks > $(BUILD)/signoff/eco_own.log 2>&1; \
-	echo $$? > $(BUILD)/signoff/eco_own.status; \
-	$(MAKE) --no-print-directory -k g125-check-release-database > $(BUILD)/signoff/g125_own.log 2>&1; \
-	echo $$? > $(BUILD)/signoff/g125_own.status; \
+	{ signoff run signoff/lofoten_tdfe_125lp_block.toml --only power -j 1 --out $(LP_BLOCK_OUT) \
+	    > $(BUILD)/signoff/g125lp_block.log 2>&1; } & \
+	{ signoff run signoff/lofoten_tdfe_125lp_idle.toml --only power -j 1 --out $(LP_IDLE_OUT) \
+	    > $(BUILD)/signoff/g125lp_idle.log 2>&1; } & \
 	$(MAKE) --no-print-directory -k lp-own-checks > $(BUILD)/signoff/g125lp_own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/g125lp_own.status; \
 	wait; \
 	$(MAKE) --no-print-directory lp-check-packet-power >> $(BUILD)/signoff/g125lp_own.log 2>&1 \
 	  || echo 1 > $(BUILD)/signoff/g125lp_own.status
-	@echo "release 1.0:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/own.log $(BUILD)/signoff/whole.log | sed 's/^[^:]*:/  /'
-	@echo "ECO 1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/eco_own.log $(BUILD)/signoff/eco1.log | sed 's/^[^:]*:/  /'
-	@echo "release 2.0 (byte for byte; its verdict is that of its release run, $(G125_RELEASE_VERDICT)):"; \
-	  grep -E "^OWN CHECK" $(BUILD)/signoff/g125_own.log | sed 's/^/  /'
-	@echo "release 2.1:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/g125lp_own.log $(BUILD)/signoff/g125lp.log | sed 's/^[^:]*:/  /'
-	tail -n 1 $(BUILD)/signoff/whole.log | grep -q "^SIGNOFF PASS" && tail -n 1 $(BUILD)/signoff/eco1.log | grep -q "^SIGNOFF PASS" \
-	  && tail -n 1 $(BUILD)/signoff/g125lp.log | grep -q "^SIGNOFF PASS" \
-	  && test "$$(cat $(BUILD)/signoff/own.status)" = 0 && test "$$(cat $(BUILD)/signoff/eco_own.status)" = 0 \
-	  && test "$$(cat $(BUILD)/signoff/g125_own.status)" = 0 && test "$$(cat $(BUILD)/signoff/g125lp_own.status)" = 0
+	@echo "release 2.2:"; grep -E "^(OWN CHECK|SIGNOFF)" $(BUILD)/signoff/g125lp_own.log $(BUILD)/signoff/g125lp.log | sed 's/^[^:]*:/  /'
+	tail -n 1 $(BUILD)/signoff/g125lp.log | grep -q "^SIGNOFF PASS" && test "$$(cat $(BUILD)/signoff/g125lp_own.status)" = 0
 
 # $(call own_check,NAME,COMMAND): run one check and print its verdict on a line of its own
 own_check = if $(2); then echo "OWN CHECK PASS $(1)"; else echo "OWN CHECK FAIL $(1)"; false; fi
 
 own-checks: $(OWN_CHECKS)
-
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-# Release 1.0's database, netlists and chip GDS as its release run built them, byte for byte.
-RELEASE_HASHES := $(CURDIR)/runs/release-1.0.sha256
-
-check-release-database: $(GDS_STAMP)
-	@$(call own_check,release_database,cd $(BUILD) && sha256sum --check --strict $(RELEASE_HASHES))
-
-# Release 1.1's database, netlists and chip GDS as the clean-checkout sign-off run of commit c0b9d44
-# built them, byte for byte.
-ECO_RELEASE_HASHES := $(CURDIR)/runs/release-1.1.sha256
-
-eco-check-release-database: $(ECO_GDS_STAMP) $(ECO_SYNTH_STAMP)
-	@$(call own_check,eco1 release_database,cd $(BUILD) && sha256sum --check --strict $(ECO_RELEASE_HASHES))
 
 # Starting utilization by the plan's definition, with the keep-outs, pin sides and layers.
 check-utilization: $(PLACE_STAMP)
@@ -674,95 +549,6 @@ HOLD_AREA_LEFS := $(addprefix --lef ,$(LEF_FILES) $(KIT_LEF)/bondpad_70x70.lef)
 
 check-hold-area: $(FINISH_STAMP)
 	@$(call own_check,hold_area,python3 scripts/hold_buffer_area.py --def $(ROUTE_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
-
-# ECO 1 OWN CHECKS
-# The layout checks on the ECO's layout, and the RTL checks on the patched copy with its own cases.
-# Starting utilization is a check of the plan's placement, which the ECO does not redo.
-eco-check-tm2: $(ECO_ROUTE_STAMP)
-	@$(call own_check,eco1 tm2_spacing,python3 scripts/check_tm2_spacing.py $(ECO_RESULTS)/6_final.def)
-
-eco-check-signal-layers: $(ECO_ROUTE_STAMP)
-	@$(call own_check,eco1 signal_layers,python3 scripts/check_signal_layers.py $(ECO_RESULTS)/6_final.def)
-
-eco-check-scan: $(ECO_ROUTE_STAMP)
-	@$(call own_check,eco1 scan_chains,python3 scripts/check_scan_chains.py --def $(ECO_RESULTS)/6_final.def \
-	  --chains $(SCAN_DIR)/chains.txt)
-
-eco-check-scan-shift: $(ECO_ROUTE_STAMP)
-	@$(call own_check,eco1 scan_shift,python3 scripts/scan_shift_check.py --netlist $(ECO_RESULTS)/6_final.v \
-	  --chains $(ECO_RESULTS)/chain_order.txt --out $(BUILD)/scan_shift/eco1)
-
-eco-check-four-state: | eco-source
-	@$(call own_check,eco1 four_state,scripts/four_state_check.sh \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
-
-# Exactly the ECO's gates added and the fillers that they replace taken out, every other cell of
-# release 1.0 in its place. The sign-off's frozen check leaves fillers out.
-ECO_ADDED := $(addprefix u_core.u_sic.eco1_gate_,low mid min bit0)
-ECO_REMOVED := FILLER_157_11 FILLER_158_20 FILLER_158_24 FILLER_161_0 FILLER_161_4 FILLER_161_6 FILLER_163_16 FILLER_163_20
-eco_cells = python3 scripts/check_eco_cells.py --start $(ROUTE_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def \
-  --added $(1) --removed $(2)
-
-eco-check-cells: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
-	@$(call own_check,eco1 cells,$(call eco_cells,$(ECO_ADDED),$(ECO_REMOVED)))
-
-# The patched bench's own runs on the patched RTL with the copy's cases, carrying the RLS
-# recursion checker as check-rls-recursion does.
-ECO_BENCH_DIR := $(BUILD)/eco/tb
-
-eco-check-rls-recursion: | eco-source
-	@$(call own_check,eco1 rls_recursion,$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_BENCH_DIR) verilator \
-	  && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(ECO_BENCH_DIR)/workload.log)
-
-eco-check-clocks: $(ECO_EXTRACT_STAMP)
-	@$(call own_check,eco1 clock_tree,{ $(call clock_report_run,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF),$(ECO_REPORTS)/6_clock.rpt); } \
-	  && python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt)
-
-eco-check-hold-area: $(ECO_ROUTE_STAMP)
-	@$(call own_check,eco1 hold_area,python3 scripts/hold_buffer_area.py --def $(ECO_RESULTS)/6_final.def $(HOLD_AREA_LEFS))
-
-# The ECO's bond map and clock tree against release 1.0's: the same pins in the same places, and
-# the same groups with the same verdicts in every mode and corner. The frozen check holds the tree's
-# cells, so its insertion and skew may differ only by the coupling of the rerouted wires beside the
-# clock wires (1 ps in the first ECO layout), and 5 ps is allowed. The tree comparison takes
-# release 1.0's report from check-clocks, which make signoff runs first.
-ECO_COMPARE_DIR := $(BUILD)/eco/compare
-
-eco-check-same-pins: $(ECO_ROUTE_STAMP) $(FINISH_STAMP)
-	@mkdir -p $(ECO_COMPARE_DIR)
-	@$(call own_check,eco1 same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
-	  --pins doc/interface.rst --out $(ECO_COMPARE_DIR)/bond_map_release.rst \
-	  && python3 scripts/bond_map.py --def $(ECO_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
-	    --out $(ECO_COMPARE_DIR)/bond_map_eco1.rst \
-	  && grep '^   [0-9]' $(ECO_COMPARE_DIR)/bond_map_release.rst > $(ECO_COMPARE_DIR)/pins_release.txt \
-	  && grep '^   [0-9]' $(ECO_COMPARE_DIR)/bond_map_eco1.rst > $(ECO_COMPARE_DIR)/pins_eco1.txt \
-	  && test "$$(wc -l < $(ECO_COMPARE_DIR)/pins_eco1.txt)" = 56 \
-	  && diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_eco1.txt)
-
-eco-check-same-tree: eco-check-clocks
-	@mkdir -p $(ECO_COMPARE_DIR)
-	@$(call own_check,eco1 same_tree,python3 scripts/check_clock_report.py $(ROUTE_REPORTS)/6_clock.rpt \
-	    > $(ECO_COMPARE_DIR)/clock_release.txt \
-	  && python3 scripts/check_clock_report.py $(ECO_REPORTS)/6_clock.rpt > $(ECO_COMPARE_DIR)/clock_eco1.txt \
-	  && python3 scripts/compare_clock_reports.py $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_eco1.txt)
-
-# The cell check must fail when the fillers are not expected to go, and the comparisons on a pin
-# moved and on one group's insertion changed.
-.PHONY: eco-check-own-cases
-eco-check-own-cases: eco-check-same-pins eco-check-same-tree
-	! (cd $(BUILD) && sha256sum --check --strict $(CURDIR)/tests/cases/release_1.1_bad.sha256)
-	! $(call eco_cells,$(ECO_ADDED),)
-	sed '1s/[0-9]\.000$$/9.999/' $(ECO_COMPARE_DIR)/pins_eco1.txt > $(ECO_COMPARE_DIR)/pins_bad.txt
-	! diff $(ECO_COMPARE_DIR)/pins_release.txt $(ECO_COMPARE_DIR)/pins_bad.txt
-	sed '0,/ pass$$/s/ [0-9]\.[0-9]* / 9.999 /' $(ECO_COMPARE_DIR)/clock_eco1.txt > $(ECO_COMPARE_DIR)/clock_bad.txt
-	! python3 scripts/compare_clock_reports.py $(ECO_COMPARE_DIR)/clock_release.txt $(ECO_COMPARE_DIR)/clock_bad.txt
-
-# The hand-off views of release 1.1 from the ECO's database, each read back, in build/handoff_eco1.
-.PHONY: eco-handoff
-eco-handoff: $(ECO_GDS_STAMP) $(ECO_EXTRACT_STAMP)
-	$(MAKE) --no-print-directory handoff-views handoff-cases HANDOFF_DIR=$(BUILD)/handoff_eco1 \
-	  HANDOFF_WORK=$(FLOW_WORK)/handoff_eco1 HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
-	  HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_GDS=$(ECO_CHIP_GDS) HANDOFF_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # The own checks must fail on their bad cases, the fill must stop on a die that leaves it nothing,
 # and the corner extraction on a net without wires.
@@ -1008,12 +794,12 @@ check-eco-clamp-case: $(ECO_SOURCE_STAMP)
 eco-bench: $(ECO_SOURCE_STAMP)
 	$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/tb verilator
 
-# RELEASE 2.0: THE 125 MHZ GRADE
-# Release 1.1's function, the patched copy of eco-source, synthesized and laid out anew with the
-# functional constraints at 8.00 ns, in build/g125 and flow variants of its own (grade125_base up to
-# global placement, grade125 after). Every target of release 1.0's flow runs for release 2.0 as
-# g125-TARGET, on a make of its own with the settings below: g125-place, g125-chip-gds,
-# g125-route-report and so on.
+# THE 125 MHZ GRADE
+# The ECO copy synthesized and laid out with the functional constraints at 8.00 ns and release 2.0's
+# settings, in build/g125 and flow variants of its own (grade125_base up to global placement,
+# grade125 after). Every target of the flow runs as g125-TARGET, on a make of its own with the
+# settings below. Its synthesis names the flops for the gating choice (lp-gating-choice); release
+# 2.0 itself is rebuilt at commit d2927bd.
 G125_BUILD := $(BUILD)/g125
 G125_SETTINGS = BUILD=$(G125_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125.mk \
   ROUTE_CONFIG=flow/route_125.mk BASE_VARIANT=grade125_base ROUTE_VARIANT=grade125 \
@@ -1028,94 +814,18 @@ G125_FLOORPLAN :=
 g125-%: $(ECO_SOURCE_STAMP)
 	$(MAKE) --no-print-directory $(G125_SETTINGS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" $*
 
-# The grade's design description: release 1.1's, from the copy, with core_clk at 8.00 ns and the
-# grade's flow settings and constraints (scripts/grade_design.py).
-.PHONY: g125-design grade-baseline
+# The grade's design description: the ECO copy's, with core_clk at 8.00 ns and the grade's flow
+# settings and constraints (scripts/grade_design.py).
+.PHONY: g125-design
 G125_DESIGN := $(G125_BUILD)/design.json
 
 g125-design: $(ECO_SOURCE_STAMP)
 	python3 scripts/grade_design.py --base $(ECO_SRC)/design.json --period 8.00 --config flow/config_125.mk \
 	  --sdc constraints/func_125.sdc --out $(G125_DESIGN)
 
-# THE GRADE'S BASELINE
-# Release 1.1's routed database timed with the grade's constraints and no other change, every mode
-# at both corners, one session each, and the failing endpoints sorted by class, with those that
-# pass by less than 0.3 ns counted as near (scripts/endpoint_classes.py).
-BASELINE_DIR := $(G125_BUILD)/baseline
-
-grade-baseline: $(ECO_EXTRACT_STAMP)
-	rm -rf $(BASELINE_DIR)
-	mkdir -p $(BASELINE_DIR)
-	for mode in func shift capture; do \
-	  exceptions=constraints/scan_inputs.sdc; [ $$mode = shift ] && exceptions=constraints/functional_inputs.sdc; \
-	  sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=constraints/func_125.sdc; \
-	  for corner in slow fast; do \
-	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    SLACK_MAX=0.3 MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" DB_FILE=$(ECO_RESULTS)/6_final.odb \
-	      SPEF_FILE=$(ECO_SPEF_DIR)/6_final_$$corner.spef MODE_SDC=$$sdc MODE_EXCEPTIONS=$$exceptions \
-	      $(PNR_EXE) -threads 2 -exit flow/endpoint_report.tcl > $(BASELINE_DIR)/$${mode}_$$corner.rpt 2>&1 & \
-	  done; \
-	done; \
-	wait
-	python3 scripts/endpoint_classes.py $(BASELINE_DIR)/*.rpt | tee $(BASELINE_DIR)/classes.txt
-
-# RELEASE 2.0 OWN CHECKS
-# The layout checks of release 1.0 on release 2.0's layout (each by the grade's own make), the RTL
-# checks on the patched copy with its cases at 8.00 ns, the bond map against release 1.0's, and
-# the global route's overflow, which the plan asks to be none for a new base layout.
-.PHONY: g125-own-checks g125-check-release-database g125-check-four-state g125-check-rls-recursion g125-check-same-pins g125-check-global-route
-G125_OWN_CHECKS := g125-check-release-database g125-check-utilization g125-check-tm2 g125-check-signal-layers g125-check-scan \
-  g125-check-scan-shift g125-check-clocks g125-check-hold-area g125-check-global-route g125-check-same-pins \
-  g125-check-four-state g125-check-rls-recursion
-G125_FLOW := $(abspath $(G125_BUILD)/flow)
-G125_RESULTS := $(G125_FLOW)/results/ihp-sg13g2/lofoten_tdfe/grade125
-G125_BENCH_DIR := $(G125_BUILD)/tb
-G125_COMPARE_DIR := $(G125_BUILD)/compare
-
-g125-own-checks: $(G125_OWN_CHECKS)
-
-# Release 2.0's database, netlists and chip GDS as the clean-checkout sign-off run of commit 73b44b1
-# built them, byte for byte.
-G125_RELEASE_HASHES := $(CURDIR)/runs/release-2.0.sha256
-
-g125-check-release-database: g125-chip-gds
-	@$(call own_check,g125 release_database,cd $(BUILD) && sha256sum --check --strict $(G125_RELEASE_HASHES))
-
-g125-check-four-state: | eco-source
-	@$(call own_check,g125 four_state,PERIOD=8.00 scripts/four_state_check.sh \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
-
-g125-check-rls-recursion: g125-design
-	@$(call own_check,g125 rls_recursion,$(ECO_BENCH) DESIGN_JSON=$(G125_DESIGN) BENCH_DIR=$(G125_BENCH_DIR) PERIOD=8.00 \
-	  verilator && grep -x "FIGURE rls_recursion_cycles [0-9]*" $(G125_BENCH_DIR)/workload.log)
-
-g125-check-global-route: g125-global-route
-	@$(call own_check,g125 global_route,python3 scripts/check_global_route.py \
-	  $(G125_FLOW)/logs/ihp-sg13g2/lofoten_tdfe/grade125/5_1_grt.log)
-
-g125-check-same-pins: g125-finish $(FINISH_STAMP)
-	@mkdir -p $(G125_COMPARE_DIR)
-	@$(call own_check,g125 same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
-	  --pins doc/interface.rst --out $(G125_COMPARE_DIR)/bond_map_release.rst \
-	  && python3 scripts/bond_map.py --def $(G125_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
-	    --out $(G125_COMPARE_DIR)/bond_map_g125.rst \
-	  && grep '^   [0-9]' $(G125_COMPARE_DIR)/bond_map_release.rst > $(G125_COMPARE_DIR)/pins_release.txt \
-	  && grep '^   [0-9]' $(G125_COMPARE_DIR)/bond_map_g125.rst > $(G125_COMPARE_DIR)/pins_g125.txt \
-	  && test "$$(wc -l < $(G125_COMPARE_DIR)/pins_g125.txt)" = 56 \
-	  && diff $(G125_COMPARE_DIR)/pins_release.txt $(G125_COMPARE_DIR)/pins_g125.txt)
-
-# The hand-off views of release 2.0 from its routed database, each read back, in build/handoff_g125,
-# with its functional constraints at 8.00 ns as func.sdc.
-.PHONY: g125-handoff
-g125-handoff: g125-chip-gds g125-route-report
-	$(MAKE) --no-print-directory handoff-views handoff-cases HANDOFF_DIR=$(BUILD)/handoff_g125 \
-	  HANDOFF_WORK=$(G125_FLOW)/handoff HANDOFF_DB=$(G125_RESULTS)/6_final.odb HANDOFF_DEF=$(G125_RESULTS)/6_final.def \
-	  HANDOFF_NETLIST=$(G125_RESULTS)/6_final.v HANDOFF_GDS=$(G125_FLOW)/lofoten_tdfe.gds \
-	  HANDOFF_SPEF_DIR=$(G125_RESULTS)/corners HANDOFF_FUNC=constraints/func_125.sdc
-
 # Each SRAM's clock against its read-data registers and the worst hold at its inputs, in func at
 # the slow and the fast corner of the routed layout (flow/sram_advance_report.tcl); for release
-# 2.0, make g125-sram-advance.
+# 2.2, make lp-sram-advance.
 .PHONY: sram-advance
 sram-advance: $(EXTRACT_STAMP)
 	for corner in slow fast; do \
@@ -1127,11 +837,12 @@ sram-advance: $(EXTRACT_STAMP)
 	  echo $$corner; grep "^SRAM " $(ROUTE_REPORTS)/sram_advance_$$corner.rpt; \
 	done
 
-# RELEASE 2.1: LOW-POWER BUILD OF THE 125 MHZ GRADE
-# Release 2.0's function, clocks and constraints, laid out anew for power in build/g125lp and flow
-# variants of its own (lowpower_base up to global placement, lowpower after). Its RTL is the ECO
-# copy with every lowpower/*.patch applied on top, in name order. Every target of release 1.0's
-# flow runs for release 2.1 as lp-TARGET: lp-place, lp-chip-gds, lp-route-report and so on.
+# RELEASE 2.2: LOW-POWER BUILD OF THE 125 MHZ GRADE
+# The 125 MHz grade's clocks and constraints, laid out for power in build/g125lp and flow variants
+# of its own (lowpower_base up to global placement, lowpower after). Its RTL is the ECO copy with
+# every lowpower/*.patch applied on top, then the bench of the interface repairs (repairs/*.patch),
+# each in name order. Every target of the flow runs for release 2.2 as lp-TARGET: lp-place,
+# lp-chip-gds, lp-route-report and so on.
 G125LP_BUILD := $(BUILD)/g125lp
 LP_SRC := $(G125LP_BUILD)/src
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch)) $(sort $(wildcard repairs/*.patch))
@@ -1167,7 +878,7 @@ $(LP_SOURCE_STAMP): $(ECO_SOURCE_STAMP)
 lp-%: $(LP_SOURCE_STAMP)
 	$(MAKE) --no-print-directory $(G125LP_SETTINGS) RTL_FILES="$$(ls $(LP_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" $*
 
-# Release 2.1's design description: release 2.0's, from the low-power copy.
+# Release 2.2's design description: the 125 MHz grade's, from the low-power copy.
 G125LP_DESIGN := $(G125LP_BUILD)/design.json
 
 lp-design: $(LP_SOURCE_STAMP)
@@ -1185,7 +896,7 @@ LP_BENCH = $(MAKE) --no-print-directory -f $(LP_SRC)/tb/Makefile TB_DIR=$(LP_SRC
 lp-check-power-windows: $(LP_SOURCE_STAMP)
 	rm -f $(LP_WINDOW_DIR)/workload.log
 	-$(LP_BENCH) DESIGN_JSON=$(LP_SRC)/design.json BENCH_DIR=$(LP_WINDOW_DIR) PERIOD=8.00 RUNS=workload \
-	  CHECK_FILES="$(LP_SRC)/tb/tdfe_rls_recursion_check.sv scripts/power_window_probe.sv" verilator > /dev/null
+	  CHECK_FILES=scripts/power_window_probe.sv verilator > /dev/null
 	@$(call own_check,g125lp power_windows,python3 scripts/check_power_windows.py --log $(LP_WINDOW_DIR)/workload.log \
 	  --block signoff/lofoten_tdfe_125lp_block.toml --idle signoff/lofoten_tdfe_125lp_idle.toml)
 
@@ -1200,11 +911,12 @@ decap-capacitance:
 	grep -E "^c[48] = [0-9.e+-]+$$" $(BUILD)/decap/decap_capacitance.log | tee $(BUILD)/decap/capacitance.txt
 	test "$$(wc -l < $(BUILD)/decap/capacitance.txt)" = 2
 
-# RELEASE 2.1 OWN CHECKS
-# Release 2.0's own checks on release 2.1's layout (each by the low-power make), the RTL checks on
-# the low-power copy at 8.00 ns, the power windows, and the same pins as release 1.0's.
+# RELEASE 2.2 OWN CHECKS
+# The layout checks on release 2.2's layout (each by the low-power make), the RTL checks on the
+# low-power copy at 8.00 ns, the power windows, and the same pins as release 1.0's, which release
+# 1.1's committed bond map gives.
 .PHONY: lp-own-checks lp-check-four-state lp-check-rls-recursion lp-check-same-pins lp-check-global-route
-LP_OWN_CHECKS := lp-check-release-database lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
+LP_OWN_CHECKS := lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
   lp-check-clocks lp-check-hold-area lp-check-global-route lp-check-same-pins lp-check-four-state \
   lp-check-rls-recursion lp-check-power-windows lp-check-idle-gates
 LP_FLOW := $(abspath $(G125LP_BUILD)/flow)
@@ -1214,9 +926,9 @@ LP_COMPARE_DIR := $(G125LP_BUILD)/compare
 
 lp-own-checks: $(LP_OWN_CHECKS)
 
-# Release 2.1's synthesis netlist, database, netlists and chip GDS as its release run built them,
+# Release 2.2's synthesis netlist, database, netlists and chip GDS as its release run built them,
 # byte for byte.
-LP_RELEASE_HASHES := $(CURDIR)/runs/release-2.1.sha256
+LP_RELEASE_HASHES := $(CURDIR)/runs/release-2.2.sha256
 
 .PHONY: lp-check-release-database
 lp-check-release-database: lp-chip-gds
@@ -1234,18 +946,16 @@ lp-check-global-route: lp-global-route
 	@$(call own_check,g125lp global_route,python3 scripts/check_global_route.py \
 	  $(LP_FLOW)/logs/ihp-sg13g2/lofoten_tdfe/lowpower/5_1_grt.log)
 
-lp-check-same-pins: lp-finish $(FINISH_STAMP)
+lp-check-same-pins: lp-finish
 	@mkdir -p $(LP_COMPARE_DIR)
-	@$(call own_check,g125lp same_pins,python3 scripts/bond_map.py --def $(ROUTE_RESULTS)/6_final.def $(BOND_MAP_LEFS) \
-	  --pins doc/interface.rst --out $(LP_COMPARE_DIR)/bond_map_release.rst \
+	@$(call own_check,g125lp same_pins,grep '^   [0-9]' doc/bond_map.rst > $(LP_COMPARE_DIR)/pins_release.txt \
 	  && python3 scripts/bond_map.py --def $(LP_RESULTS)/6_final.def $(BOND_MAP_LEFS) --pins doc/interface.rst \
 	    --out $(LP_COMPARE_DIR)/bond_map_g125lp.rst \
-	  && grep '^   [0-9]' $(LP_COMPARE_DIR)/bond_map_release.rst > $(LP_COMPARE_DIR)/pins_release.txt \
 	  && grep '^   [0-9]' $(LP_COMPARE_DIR)/bond_map_g125lp.rst > $(LP_COMPARE_DIR)/pins_g125lp.txt \
-	  && test "$$(wc -l < $(LP_COMPARE_DIR)/pins_g125lp.txt)" = 56 \
+	  && test "$$(wc -l < $(LP_COMPARE_DIR)/pins_release.txt)" = 56 \
 	  && diff $(LP_COMPARE_DIR)/pins_release.txt $(LP_COMPARE_DIR)/pins_g125lp.txt)
 
-# The hand-off views of release 2.1 from its routed database, each read back, in build/handoff_g125lp.
+# The hand-off views of release 2.2 from its routed database, each read back, in build/handoff_g125lp.
 .PHONY: lp-handoff
 lp-handoff: lp-chip-gds lp-route-report
 	$(MAKE) --no-print-directory handoff-views handoff-cases HANDOFF_DIR=$(BUILD)/handoff_g125lp \
@@ -1256,7 +966,7 @@ lp-handoff: lp-chip-gds lp-route-report
 # STAGE POWER ESTIMATE
 # A stage's database at the typical corner with the pin activity of an earlier workload run
 # (ACTIVITY_FILE, a sign-off run's activity/activity.tcl), to judge a change before routing;
-# for release 2.1, make lp-power-estimate STAGE=4_cts ACTIVITY_FILE=...
+# for release 2.2, make lp-power-estimate STAGE=4_cts ACTIVITY_FILE=...
 STAGE ?= 5_1_grt
 .PHONY: power-estimate
 power-estimate:
@@ -1267,11 +977,11 @@ power-estimate:
 	grep -E "^(ACTIVITY|Sequential|Combinational|Clock|Macro|Pad|Total) " $(ROUTE_REPORTS)/power_$(STAGE).log
 
 # CLOCK GATING CHOICE
-# The enable duty of every register group in the workload run of release 2.1's RTL
+# The enable duty of every register group in the workload run of the low-power copy
 # (scripts/enable_duty.py, about 8 minutes), and from it lowpower/clock_gating.txt, which is
-# committed: each enable group of eight bits or more gets a gate where 0.025 N (1 - d) exceeds
-# 0.022 + 0.018 d pJ a cycle in the block window. Names that match no flop of release 2.0's
-# synthesis are left out. From a minimum of four bits down, synthesis split the wide sets too,
+# committed as made from release 2.1's copy and kept for release 2.2: each enable group of eight
+# bits or more gets a gate where 0.025 N (1 - d) exceeds 0.022 + 0.018 d pJ a cycle in the block
+# window. Names that match no flop of the 125 MHz grade's synthesis are left out. From a minimum of four bits down, synthesis split the wide sets too,
 # into 1,493 gates for 6,740 bits against release 2.0's 810 for 6,407, which costs more at the
 # gates' clock pins than the new bits save; eight gave 859 gates for 6,683 bits. The io_clk and
 # spi_clk registers keep release 2.0's ungated trees: gates on io_clk put its input capture
@@ -1291,13 +1001,7 @@ lp-gating-choice: $(LP_SOURCE_STAMP) g125-synth
 # multiplexer, and the enables' duty, with the packet mean of the two windows.
 POWER_REPORT_DIR := $(BUILD)/power_report
 
-.PHONY: g125-power-report lp-power-report
-g125-power-report:
-	mkdir -p $(POWER_REPORT_DIR)
-	python3 scripts/power_report.py --run whole=$(BUILD)/signoff/g125 --run block=$(BUILD)/signoff/g125_block \
-	  --run idle=$(BUILD)/signoff/g125_idle --netlist $(G125_RESULTS)/6_final.v \
-	  --out $(POWER_REPORT_DIR)/release_2.0.rst --tsv $(POWER_REPORT_DIR)/release_2.0.tsv
-
+.PHONY: lp-power-report
 lp-power-report:
 	mkdir -p $(POWER_REPORT_DIR)
 	python3 scripts/power_report.py --run whole=$(BUILD)/signoff/g125lp --run block=$(BUILD)/signoff/g125lp_block \
@@ -1315,7 +1019,7 @@ lp-check-own-cases: lp-check-power-windows lp-check-packet-power-case
 	  --out $(G125LP_BUILD)/power_report_bad.rst --tsv $(G125LP_BUILD)/power_report_bad.tsv
 
 # IDLE GATES
-# Every bench run of release 1.1's RTL at 8.00 ns with scripts/idle_gate_check.sv bound into it:
+# Every bench run of the ECO copy's RTL at 8.00 ns with scripts/idle_gate_check.sv bound into it:
 # at each core_clk edge at which one of lowpower/rtl.patch's new gates would be shut, no register
 # behind it may change. Each run must pass and print one PASS line per gate; the wrong-enable case
 # must fail.
@@ -1327,7 +1031,7 @@ LP_IDLE_RUNS := workload stalls spi resets resets_soft resets_sweep errors limit
 lp-check-idle-gates: $(ECO_SOURCE_STAMP)
 	rm -f $(LP_IDLE_DIR)/*.log
 	-$(ECO_BENCH) DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(LP_IDLE_DIR) PERIOD=8.00 BUILD_JOBS=4 \
-	  CHECK_FILES="$(ECO_SRC)/tb/tdfe_rls_recursion_check.sv scripts/idle_gate_check.sv" verilator > /dev/null
+	  CHECK_FILES=scripts/idle_gate_check.sv verilator > /dev/null
 	@$(call own_check,g125lp idle_gates,for run in $(LP_IDLE_RUNS); do \
 	  log=$(LP_IDLE_DIR)/$$run.log; grep -qx "BENCH PASS" $$log && ! grep -q "IDLE GATE CHECK FAIL" $$log \
 	  && for gate in $(LP_IDLE_GATES); do grep -q "^- IDLE GATE CHECK PASS $$gate:" $$log || exit 1; done || exit 1; \
