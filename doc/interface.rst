@@ -1,7 +1,7 @@
 Lofoten-TDFE interface
 ======================
 
-The chip takes a block of 512 QPSK symbols from four hydrophone channels on the sample port, equalizes it over one to four turbo passes, and exchanges LLRs with the channel decoder on two 8-bit valid/ready ports. The host configures and monitors it over SPI. This document gives everything that is seen at the pins and in the registers. The algorithm and its number formats are in the Lofoten-TDFE specification.
+The chip takes a block of 512 QPSK symbols from four hydrophone channels on the sample port, equalizes it over one to four turbo passes, and exchanges LLRs with the channel decoder on two 8-bit valid/ready ports. The host configures and monitors it over SPI. This document gives everything that is seen at the pins and in the registers of release 2.2. Releases 1.0 to 2.1 differ from it in three places that the releases document lists (an SPI read with core_clk stopped, the drain between passes and a frame after an overrun). The algorithm and its number formats are in the Lofoten-TDFE specification.
 
 Pins
 ----
@@ -37,7 +37,7 @@ Pins are numbered counter-clockwise from the top of the west side. Each side has
    * - core_clk
      - in
      -
-     - 115 MHz core clock; also the scan clock when test_mode is high
+     - core clock, 125 MHz in releases 2.0 to 2.2 and 115 MHz in releases 1.0 and 1.1; also the scan clock when test_mode is high
    * - io_clk
      - in
      -
@@ -140,7 +140,7 @@ Two register bits give soft resets without the register file:
      - as RST_IO, and the whole datapath on core_clk: tracker, tap selector and equalizer state
      - register file, IRQ_STATUS, counters
 
-No reset clears an SRAM. A reset first closes the ports, and the core_clk logic enters reset only once they have closed, so a pass in progress can go on writing its own words for a few core_clk cycles after rst_n falls or a soft reset starts. From the cycle in which the core_clk logic enters reset, no SRAM is written until the next frame starts loading or the next pass starts. A reset between blocks therefore leaves every memory as it was, and only the words of a pass cut short are undefined (the memory window, section Registers).
+No reset clears an SRAM. A reset first closes the ports, and the core_clk logic enters reset only once they have closed, so a pass in progress can go on writing its own words for a few core_clk cycles after rst_n falls or a soft reset starts. From the cycle in which the core_clk logic enters reset, no SRAM is written until the next frame starts loading or the next pass starts. A reset between blocks therefore leaves memories 0 and 1 of the memory window as they were, and RST_CORE and rst_n clear the tap delays of memory 2 (section Registers).
 
 A soft reset that finds a block in progress sets IRQ_STATUS.ABORT. The LLRs that were accepted or queued for that block are lost, and the decoder must treat the block as abandoned. The chip then waits for the next frame that starts with smp_first. A soft reset takes at most 16 io_clk cycles, and CTRL reads its bit as 1 until it has ended. A write that would start a soft reset while one of either kind runs starts nothing, and only its ENABLE bit takes effect.
 
@@ -151,15 +151,15 @@ With CTRL.ENABLE set, the chip goes through these steps for each block:
 
 1. Load. A frame of 8,192 bytes on the sample port fills the four sample memories.
 2. A-priori input for pass 1. The chip raises llr_in_ready and takes exactly 1,024 LLRs, two for each symbol in symbol order (I then Q). For pass 1 these carry the training symbols: an LLR of magnitude 64 or more on both halves of a symbol marks that symbol as known, and any other value (0 is usual) leaves it to be decided.
-3. Pass 1. The chip sends 1,024 extrinsic LLRs on the output port, two per symbol in symbol order.
-4. For each further pass, up to PASSES.COUNT: the chip takes 1,024 a-priori LLRs from the decoder, then sends 1,024 extrinsic LLRs.
-5. Done. Once the last LLR of the last pass has left the output port, IRQ_STATUS.DONE is set and the chip accepts the next frame.
+3. Pass 1. The chip sends 1,024 extrinsic LLRs on the output port, two per symbol in symbol order. The pass then ends inside the chip with the last symbol's RLS update, the last snapshot and the energy profile. The chip waits until the output FIFO and output register are empty, so that every extrinsic LLR of the pass has been taken at llr_out, and only then starts the next pass.
+4. For each further pass, up to PASSES.COUNT: the chip takes 1,024 a-priori LLRs from the decoder, sends 1,024 extrinsic LLRs, and ends and drains the pass as in step 3.
+5. Done. Once the last LLR of the last pass has left the output port and the pass has ended inside the chip, IRQ_STATUS.DONE is set and the chip accepts the next frame. DONE is set at most 1,600 core_clk cycles after that LLR was written to the output FIFO or within 16 core_clk cycles of the io_clk edge that takes it at llr_out, whichever is later. From 3 io_clk cycles after DONE is set, a smp_first finds the chip idle.
 
-IRQ_STATUS.PASS is set at the end of each pass, when its last LLR has been written to the output FIFO. llr_in_ready is high only in steps 2 and 4, and drops after the 1,024th LLR of the step has been taken, or earlier while the input FIFO is full. An LLR offered at any other time is not taken and has no effect.
+IRQ_STATUS.PASS is set when the last LLR of a pass has been written to the output FIFO. While a pass drains, STATUS reads STATE 4 with PASS still on the finished pass. PASS moves to the next pass when that pass starts, as its a-priori input opens. llr_in_ready is high only in steps 2 and 4, and drops after the 1,024th LLR of the step has been taken, or earlier while the input FIFO is full. An LLR offered at any other time is not taken and has no effect.
 
 LLRs on both ports are 8-bit two's complement. In revision 1.1 the extrinsic LLRs lie in -127 to +127, symmetric about 0, and -128 (0x80) is never sent, because the board's decoder reads it as an erasure. Release 1.0 sends extrinsic LLRs in -128 to +127.
 
-The output port may stall for any number of cycles. While the output FIFO (16 LLRs) is full the equalizer waits, so no LLR is lost or sent twice. The decoder should collect all 1,024 LLRs of a pass before it offers the next pass's a-priori LLRs, since the chip does not take them earlier.
+The output port may stall for any number of cycles. While the output FIFO (16 LLRs) is full the equalizer waits, so no LLR is lost or sent twice. The decoder must take all 1,024 LLRs of a pass before it can send the next pass's a-priori LLRs, because the chip opens that input only once the pass has drained.
 
 Sample port
 -----------
@@ -173,14 +173,14 @@ A frame is 8,192 bytes: for each symbol n from 0 to 511, for each channel c from
      - outcome
    * - smp_first while the chip is idle and CTRL.ENABLE is set
      - the frame is loaded
-   * - smp_first while a block is being processed (from the end of its load until DONE), or with CTRL.ENABLE clear
+   * - smp_first while a block is being processed (from the end of its load until DONE), or while the chip is idle with CTRL.ENABLE clear
      - the whole frame is discarded, up to the next smp_first; FRAMES_DROPPED counts it and IRQ_STATUS.DROPPED is set
-   * - smp_first during the load of a frame
+   * - smp_first during the load of a frame, whatever CTRL.ENABLE
      - the loaded part is discarded, IRQ_STATUS.SHORT is set, and the new frame is loaded in its place
    * - bytes without a started frame
      - discarded and not counted
    * - a byte that finds the sample FIFO full
-     - the frame is discarded from there to the next smp_first, IRQ_STATUS.OVERRUN is set, and the chip returns to idle to wait for a new frame
+     - the frame is discarded from there to the next smp_first, IRQ_STATUS.OVERRUN is set, and the chip returns to idle (once core_clk runs, if it is stopped). The next smp_first is judged like any other, so one that comes before the chip is idle is refused and counted
    * - bytes while a reset is in progress or before the ports have opened
      - discarded and not counted
 
@@ -206,6 +206,8 @@ SPI runs in mode 0 (clock idle low). The chip samples spi_mosi on rising edges o
 
 In a read, data bit 15 is launched at rising edge 16 and sampled by the master at edge 17; bit 0 is sampled at edge 32. spi_miso is 0 outside the data bits. A write takes effect when its 24th edge has been seen; edges after the 24th are ignored until spi_cs_n rises. A frame cut short (spi_cs_n high before its last edge) has no effect, except that a read whose command byte was complete has performed its register read, which has no side effect. spi_cs_n must be high for at least 100 ns between frames. A read returns 0 if core_clk is stopped or rst_n is low.
 
+The SPI front end has at most one request outstanding to the register file. A read issues its request at its 8th edge and a write at its 24th. A frame that finds the previous request still unanswered at that edge issues none, and such a read returns 0 and such a write has no effect. While core_clk is stopped no request is answered, so every read returns 0. The first frame after core_clk stops still issues its request, so a write made then takes effect when core_clk runs again, and every later frame is refused in the same way until then.
+
 Registers
 ---------
 
@@ -228,12 +230,12 @@ Registers are 16 bits wide at 7-bit addresses. Unused bits read 0 and ignore wri
      - CTRL
      - RW
      - 0x0000
-     - [0] ENABLE: accept frames; every write to CTRL sets it from bit 0. [1] RST_CORE and [2] RST_IO: a write of 1 starts a soft reset, a write of 0 has no effect, and each reads 1 while its reset runs
+     - [0] ENABLE: accept new frames while idle. A block that is loading or running goes on when it is cleared. Every write to CTRL sets it from bit 0. [1] RST_CORE and [2] RST_IO: a write of 1 starts a soft reset, a write of 0 has no effect, and each reads 1 while its reset runs
    * - 0x02
      - STATUS
      - R
      - 0x0100
-     - [2:0] STATE: 0 idle, 1 loading, 2 a-priori input, 3 pass running, 4 draining the output FIFO, 5 soft reset running. [4:3] PASS: pass number minus 1 of the pass in progress, kept after the block until the next frame has loaded, and cleared by every reset. [9:8] LANES: lane count minus 1, which is 1 in this chip
+     - [2:0] STATE: 0 idle, 1 loading, 2 a-priori input, 3 pass running, 4 draining the output FIFO after a pass, 5 soft reset running. [4:3] PASS: pass number minus 1 of the pass in progress or draining. It moves on as the next pass's a-priori input opens, is kept after the block until the next frame has loaded, and is cleared by every reset. [9:8] LANES: lane count minus 1, which is 1 in this chip
    * - 0x03
      - IRQ_STATUS
      - R/W1C
@@ -268,7 +270,7 @@ Registers are 16 bits wide at 7-bit addresses. Unused bits read 0 and ignore wri
      - FRAMES_DROPPED
      - R
      - 0x0000
-     - frames discarded, saturating at 0xFFFF
+     - frames refused at their smp_first, saturating at 0xFFFF
    * - 0x0A
      - BLOCKS_DONE
      - R
@@ -305,7 +307,7 @@ Each bit of IRQ_STATUS is set by one event:
      - set when
    * - 0
      - DONE
-     - the last LLR of a block has left the output port
+     - the last LLR of a block has left the output port and the last pass has ended inside the chip (section Block sequence)
    * - 1
      - PASS
      - the last LLR of a pass has been written to the output FIFO
@@ -320,10 +322,12 @@ Each bit of IRQ_STATUS is set by one event:
      - smp_first comes during the load of a frame
    * - 5
      - DROPPED
-     - a frame is refused at its smp_first, while a block is processed or with CTRL.ENABLE clear, and counted in FRAMES_DROPPED
+     - a frame is refused at its smp_first (section Sample port) and counted in FRAMES_DROPPED
    * - 6
      - MEMERR
      - MEM_ADDR is written while a block is in progress (STATUS.STATE 1 to 4)
+
+Each IRQ_STATUS bit, STATUS field and counter shows its event within 16 core_clk cycles, and a write acts within 16 core_clk cycles of its 24th rising edge. An event at a port counts from the io_clk edge that carries it, and the start of a frame that is loaded (STATE 1, SHORT) from its fourth byte, when its first word reaches the core. DONE has its own bound, given in section Block sequence. irq follows IRQ_STATUS and IRQ_ENABLE within 5 io_clk cycles. After a soft-reset write the ports close within 8 io_clk cycles of its 24th edge. A new CTRL.ENABLE applies to every smp_first that comes 5 io_clk cycles or more after the 24th edge of its write. Frames refused while core_clk is stopped are counted once it runs again, as one frame if their number is odd and none if it is even.
 
 TAPS, RLS, LLR_SCALE and PASSES are read by the chip when a frame starts loading, so a write during a block acts from the next block. A CURSOR above 63 cannot be written. The pass-1 window is 16 consecutive delays starting at WINDOW, moved just far enough to hold CURSOR and to end at delay 63 or below.
 
@@ -345,7 +349,7 @@ Memory window. A write to MEM_ADDR while the chip is idle reads the addressed wo
      - {c[1:0], j[3:0]}
      - [5:0] delay of tap j of channel c in the last pass, [8] set for the main tap
 
-"The last pass" is the last one that ran to its end. A reset or abort that cuts a pass short leaves the snapshot and energy memories with words of both passes, and their contents are then not defined until the next pass ends.
+"The last pass" is the last one that ran to its end. A pass chooses its tap delays and clears its correlator sums when its a-priori input starts (STATE 2). The sums are cleared within its first 260 core_clk cycles, and the delays are chosen one channel after the other within its first 4,400 (520 in pass 1). RST_IO in that time leaves memory 2 with the new delays on some channels and the previous pass's on the others, and one channel may hold some of each, with bit 8 on a tap other than the main one. RST_IO from then until the pass ends leaves memory 2 with that pass's delays. After any reset or abort from the start of a pass's a-priori input, memories 0 and 1 are not defined until the next pass ends. After RST_CORE or rst_n, memory 2 reads 0, with bit 8 set for tap 0 of each channel.
 
 Meeting requests
 ----------------
@@ -367,8 +371,10 @@ Meeting requests
      - lost: the register file is in reset
    * - a soft reset in mid-transfer on any port
      - a transfer completed before the port closed counts as taken and is then lost with the block; none completes after
-   * - LLR input while a pass is running, or after the 1,024th LLR of a step
+   * - LLR input while a pass is running or draining, or after the 1,024th LLR of a step
      - not taken (llr_in_ready is low)
+   * - a write that clears CTRL.ENABLE from 5 io_clk cycles before a smp_first until the frame's first word reaches the core (its fourth byte)
+     - the frame is loaded, or refused and counted, or taken at the port with no block run, in which case STATE stays 0 and nothing is counted or set
    * - sample data while a block is processed
      - the frame is discarded and counted (see Sample port)
    * - memory window read during a block

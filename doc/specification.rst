@@ -140,13 +140,15 @@ Step 8 divides by lambda to first order only, q(1 + 2^-m), which is a shift and 
 Pass sequencing and LLR exchange
 --------------------------------
 
-A block runs as a fixed sequence: load, a-priori input, pass 1, and for each further pass an a-priori input and the pass, then drain. The interface document gives the steps as seen at the ports.
+A block runs as a fixed sequence: the load, then for each pass an a-priori input, the pass and a drain. The interface document gives the steps as seen at the ports.
 
 - Pass 1 takes a-priori LLRs too, which carry the training symbols. Without a phase reference the tracker starts from h = 0, the first decisions are a fixed point of the constellation, and the tracker then converges to the channel rotated by the angle between that point and the sent symbol. Three blocks in four would come out rotated by 90, 180 or 270 degrees with every LLR of the wrong sign, while the error stays small. Known symbols at the start of the block remove the ambiguity. The host chooses how many and where; the chip only sees that their variance is 0.
 - The a-priori input of every pass writes all 512 soft words, so no pass reads soft symbols of an earlier block or of power-up.
-- Pass p + 1 starts only after the decoder has sent its 1,024 a-priori LLRs. The tap selection and P initialization of the pass overlap that input, since they use other memories.
+- The symbols of pass p + 1 start only after the decoder has sent its 1,024 a-priori LLRs. The tap selection and P initialization of the pass overlap that input, since they use other memories.
 - Extrinsic LLRs leave through the 16-entry output FIFO as they are made. When it is full the symbol step waits before it writes, so a stalled decoder slows the pass and loses nothing.
-- The block ends when the last pass has written its last LLR and the output FIFO and output register are empty. Only then is a new frame accepted.
+- After its last LLR has been written, a pass ends inside the chip with the last symbol's four channel updates, the snapshot after symbol 511 and the energy profile, which take 874, 128 and 518 core_clk cycles at two lanes. The sequencer then drains the pass, waiting until the output FIFO and output register are empty, which means the decoder has taken every extrinsic LLR of the pass. STATUS reads STATE 4 meanwhile, with PASS still on the finished pass.
+- Every pass drains, not only the last, because the next pass's a-priori input may open only once the decoder holds the whole pass. The next pass then starts, PASS moves to it, and its a-priori input opens (llr_in_ready).
+- The drain of the last pass ends the block. The sequencer returns to idle, IRQ_STATUS.DONE is set, BLOCKS_DONE counts the block, and a new frame is accepted. DONE comes at most 1,600 core_clk cycles after the last LLR was written, unless the decoder takes that LLR later.
 
 Units and schedule
 ------------------
@@ -187,7 +189,7 @@ Units and schedule
 
 A symbol runs in two phases. Phase A fetches the four samples and the 64 regressor entries, computes z on the lanes, combines, writes the two LLRs and, in pass 1, decides and writes the symbol. Phase B runs the four RLS updates one channel after the other while the correlator works through its 64 delays on the other memories.
 
-Each RLS update is a P x sweep over the 136 stored entries of the channel (256 complex MACs, each off-diagonal entry used twice), the recursion, and an update sweep that reads, updates and writes back the 136 entries. The recursion takes at most 24 core_clk cycles. It starts at the edge at which the read data register of the u_p0 or u_p1 wrapper takes the last P entry that pi needs, which the tracker requested two edges earlier with the last command of the P x sweep. It ends at the edge at which the tracker's P write register (p0_wr_en or p1_wr_en with its address and data) takes the first updated entry, one edge before the macro writes it. At two lanes the RTL uses all 24 cycles, so none is spare: last MAC 5, gamma tail 5, reciprocal 4, first gain 3, first entry update 6 and write register 1. The testbench times every recursion and prints the largest of a run as the figure rls_recursion_cycles, which was 24 in each of the seven runs that equalize symbols, over 8,192 recursions in the workload run (``make check-rls-recursion`` at 12:58 on commit 8508738). No long wire may take a stage inside the recursion, so the lanes and the gain unit sit between the two P SRAMs.
+Each RLS update is a P x sweep over the 136 stored entries of the channel (256 complex MACs, each off-diagonal entry used twice), the recursion, and an update sweep that reads, updates and writes back the 136 entries. The recursion takes at most 24 core_clk cycles. It starts at the edge at which the read data register of the u_p0 or u_p1 wrapper takes the last P entry that pi needs, which the tracker requested two edges earlier with the last command of the P x sweep. It ends at the edge at which the macro writes the first updated entry. The lanes' new entries drive the macros' write ports (port B) with no register between, through the saturation and a select with the registered INIT writes, and the wrapper passes them straight on, so the macro writes at the edge after the first entry update. At two lanes the RTL uses all 24 cycles, so none is spare: last MAC 5, gamma tail 5, reciprocal 4, first gain 3, first entry update 6 and macro write 1. The testbench's checker times every recursion to the macro's write and prints the largest of a run as the figure rls_recursion_cycles, which is 24 in every run that equalizes symbols (``make check-rls-recursion`` at 06:25 on 2026-12-27, commit 45b1a32). No long wire may take a stage inside the recursion, so the lanes and the gain unit sit between the two P SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,7 @@ Each RLS update is a P x sweep over the 136 stored entries of the channel (256 c
      - 178
      - 712
 
-The table sums the phases. The tracker's channel step at two lanes is 217 cycles, three fewer, because the update sweep's reads start 16 cycles after the P x sweep, before the recursion has ended. At three lanes the update sweep is bound by the two write ports. The correlator needs 512 u_energy cycles a symbol, which fits under phase B at every lane count. The symbol time is phase A plus phase B; the testbench's workload run measures it as the figure symbol_cycles (core_clk cycles of the four passes over 2,048 symbols).
+The table sums the phases. The tracker's channel step at two lanes is 217 cycles, three fewer, because the update sweep's reads start 16 cycles after the P x sweep, before the recursion has ended. At three lanes the update sweep is bound by the two write ports. The correlator needs 512 u_energy cycles a symbol, which fits under phase B at every lane count. At the start of a pass, while the a-priori input runs, the tap selector clears the correlator sums in 256 cycles and then lists the taps of each channel in 64 cycles, after a 963-cycle sweep of the previous profile in later passes (512 cycles in all in pass 1, 4,364 in later passes). The symbol time is phase A plus phase B; the testbench's workload run measures it as the figure symbol_cycles (core_clk cycles of the four passes over 2,048 symbols).
 
 Memories
 --------
@@ -304,7 +306,9 @@ A reset first closes the io ports. The core side requests it, the io side enters
 
 The rst_n figure comes from the io side: two io_clk edges assert its synchronizer, one more edge resets the flops, and the rest is margin for the core side and for a slow io_clk start. A reset of the io side alone aborts the block, because the core cannot tell which LLRs in the flushed FIFOs were already counted. The sequencer returns to idle, sets IRQ_STATUS.ABORT and waits for the next frame, and the decoder sees the abort as an interrupt.
 
-Clock gates are held open while their domain's reset is asserted, so every gated flop sees the reset. The SPI front end's command, address and data move at the last bit of a frame into a holding register that nothing clears, and a request toggle flips. The register file acts on a change of the synchronized toggle, and at its own reset takes the toggle's present value as already seen, so neither power-up nor reset gives a spurious write.
+Clock gates are held open while their domain's reset is asserted, so every gated flop sees the reset.
+
+The SPI front end moves each request into a holding register that nothing clears and flips a request toggle. A read does this at the 8th edge of its frame and a write at the 24th. The register file acts on a change of the synchronized toggle and answers by copying it to an acknowledge toggle, with the read data held beside it. In reset it answers every request at once with 0. At its own reset it takes the toggle's present value as already seen, so neither power-up nor reset gives a spurious write. The front end keeps at most one request outstanding, because a second flip before the first answer would make both requests look answered. While the synchronized acknowledge differs from the request, a frame issues no request, so a read sends 0 and a write is dropped. A read sends its answer only if it has come back by the 16th edge. While core_clk is stopped nothing is answered, so every read returns 0, the first write is held and acts when core_clk runs again, and later frames are refused until then.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -348,7 +352,7 @@ The testbench's RLS recursion checker is bound to tdfe_rls and acts in RTL runs 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 007ba4d, the last change to rtl/, which registered the frame-accept flag ahead of its io_clk synchronizer. Every bench run passes on it, the sign-off's rtl, equiv and structure checks pass on its routed layout, and line and branch coverage are 98.1% and 97.7% (whole sign-off run of 06:27), so coverage runs in CI from here on. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+Release 1.0's RTL was frozen at commit 007ba4d, which registered the frame-accept flag ahead of its io_clk synchronizer. Every bench run passed on it, the sign-off's rtl, equiv and structure checks passed on its routed layout, and line and branch coverage were 98.1% and 97.7% (whole sign-off run of 06:27), so coverage runs in CI from there on. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. rtl/ has changed once since, for release 2.2: the three interface repairs, each with a bench check that fails on release 2.1's RTL, and the removal of the tracker's P write register, which brings the RLS recursion counted to the macro's write back to 24 cycles (runs/, the record of release 2.2).
 
 Size and lane count
 -------------------
@@ -421,7 +425,7 @@ Its constraints follow from the rules above, applied to the new period, not copi
 
 With 1,007 core_clk cycles a symbol at two lanes (the bench at 8.00 ns), a block of four passes takes 2,048 x 1,007 x 8.00 ns, about 16.5 ms. The RLS recursion keeps its 24 cycles: no stage is added.
 
-The SRAM reads are the longest paths at 8.00 ns: the 2P macro's read (6.56 to 6.69 ns from the clock pin at the slow corner) is about 0.17 ns slower than the 1P macro's. In release 2.0's tree each SRAM's clock pins hang on the net that feeds its read-data registers' clock gate, so that macro and registers share the tree down to the last buffers and little of the 5% derate falls on the part they do not share. Buffers between that net and the macro then set how far the macro is clocked ahead of its registers: 0.17 ns for u_p0 and u_p1, 0.05 ns for the 1P macros, never behind them. The macro inputs give up that advance easily, since their data and address pins have negative setup and each comes from a register through at most one gate, and it adds to hold at those inputs. Lockup latches, which open on the falling edge, hang as near their launching registers' arrival as the tree allows, so that the skew over every sink, latches included, stays within 0.6 ns in every mode.
+The SRAM reads are the longest paths at 8.00 ns: the 2P macro's read (6.56 to 6.69 ns from the clock pin at the slow corner) is about 0.17 ns slower than the 1P macro's. In release 2.0's tree each SRAM's clock pins hang on the net that feeds its read-data registers' clock gate, so that macro and registers share the tree down to the last buffers and little of the 5% derate falls on the part they do not share. Buffers between that net and the macro then set how far the macro is clocked ahead of its registers: 0.17 ns for u_p0 and u_p1, 0.05 ns for the 1P macros, never behind them. The macro inputs give up that advance easily, since their data and address pins have negative setup and each comes from a register through at most one gate, except port B of u_p0 and u_p1, which the lanes' saturation and the INIT select drive, and it adds to hold at those inputs. Lockup latches, which open on the falling edge, hang as near their launching registers' arrival as the tree allows, so that the skew over every sink, latches included, stays within 0.6 ns in every mode.
 
 Low-power build (release 2.1)
 -----------------------------
@@ -462,3 +466,19 @@ Clock gating, tree and sizing
 Synthesis gates every register enable of eight bits or more whose gate saves power at its duty in the workload's block window. A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ in each open cycle, and saves about 0.025 pJ a cycle at each flop clock pin that it stops (typical corner), so a gate over N flops with enable duty d pays while 0.025 N (1 - d) exceeds 0.022 + 0.018 d. The io_clk and spi_clk registers stay without gates, as in release 2.0, since a gate on io_clk adds a level ahead of the input capture registers, whose insertion is capped at 2.0 ns.
 
 The clock tree is built from 2x to 16x buffers at a slew aim of 0.3 ns at the registers, where release 2.0 used 16x buffers throughout. io_clk keeps 16x buffers. Branches of core_clk that the tree leaves more than 0.12 ns ahead of the latest get delay buffers, and each SRAM then shares its read-data registers' branch with the advance of release 2.0. After the tree's repairs, cells on paths with more than 0.3 ns of setup slack are taken down in size. The rows are filled with the kit's decap cells where they fit, before detailed routing.
+
+Interface repairs (release 2.2)
+-------------------------------
+
+Release 2.2 is release 2.1 with three repairs at the interface and the RLS recursion brought back to 24 cycles, laid out anew. Its clocks, constraints, package, pins, outline, SRAMs, modes, scan chains, clock gating and decap fill are release 2.1's. It replaces release 2.1 as the 125 MHz part.
+
+- The SPI front end keeps at most one request outstanding (section Clocks and resets), so a read while core_clk is stopped returns 0 every time.
+- Every pass drains its output before the next pass opens its a-priori input (section Pass sequencing and LLR exchange).
+- An overrun ends the core's hold on the frame, so the next smp_first is judged by CTRL.ENABLE.
+- The tracker's P write register is gone (section Units and schedule). Port B of u_p0 and u_p1 now takes the lanes' saturation and the INIT select, with about 1.3 ns to spare at 8.00 ns in synthesis.
+
+The layout keeps release 2.1's floorplan, tree settings and repairs, with three changes that the record of release 2.2 in runs/ derives from the failed layouts:
+
+- The test clock muxes are placed at the core's edge beside their clock pads before the tree is built. Global placement put them at their registers' centre, up to 1.2 mm from the core_clk root, and the test clock delay, which works from placement estimates, then fell short by about 0.9 ns in the routed layout.
+- Partial keep-outs at the east corners of u_sample0 and u_sample1, where their channel opens, keep the regressor's multiplexers from gathering there.
+- Global placement is timing driven, which keeps the RLS regressor registers between the P memories next to the lanes that read them.
