@@ -133,7 +133,8 @@ check-floorplan-case:
 	  $(addprefix --lef ,$(LEF_FILES))
 	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
 
-# The flow's own checks must fail on a constraint that matches nothing and on a broken placement.
+# The flow's own checks must fail on a constraint that matches nothing, on a broken placement and on
+# a scan_en with one inversion too many.
 check-flow-cases: $(PLACE_STAMP)
 	mkdir -p $(FLOW_WORK)/cases
 	! SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DB_FILE=$(RESULTS)/1_synth.odb PROJECT_SDC=tests/cases/unmatched.sdc \
@@ -142,6 +143,10 @@ check-flow-cases: $(PLACE_STAMP)
 	! SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DB_FILE=$(RESULTS)/3_3_place_gp.odb REPORTS_DIR=$(FLOW_WORK)/cases \
 	  $(PNR_EXE) -exit tests/cases/place_checks_bad.tcl > $(FLOW_WORK)/cases/place_checks.log 2>&1
 	grep -A6 FLW-0920 $(FLOW_WORK)/cases/place_checks.log
+	python3 scripts/flip_scan_enable.py --def $(PLACED_DEF) --out $(FLOW_WORK)/cases/scan_enable_flipped.def
+	! python3 scripts/check_floorplan.py --def $(FLOW_WORK)/cases/scan_enable_flipped.def --config flow/config.mk \
+	  --plan $(FLOW_INPUTS)/floorplan.txt $(addprefix --lef ,$(LEF_FILES)) > $(FLOW_WORK)/cases/scan_enable.log
+	grep "on an inverted scan_en" $(FLOW_WORK)/cases/scan_enable.log
 
 early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

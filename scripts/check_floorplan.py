@@ -176,22 +176,30 @@ def main():
         for pin in pins:
             if len(pin) == 2:
                 pins_of.setdefault(pin[0], {})[pin[1]] = net
+    # Repair may buffer scan_en with buffers or with pairs of inverters, so the net is followed
+    # through both and a flop counts only where the inversions on its way are even.
     enabled = set()
-    pending = [net for net, pins in nets.items() if ("u_pad_scan_en", "p2c") in pins]
+    inverted = set()
+    pending = [(net, False) for net, pins in nets.items() if ("u_pad_scan_en", "p2c") in pins]
     seen = set()
     while pending:
-        net = pending.pop()
-        if net in seen:
+        net, flipped = pending.pop()
+        if (net, flipped) in seen:
             continue
-        seen.add(net)
+        seen.add((net, flipped))
         for pin in nets.get(net, []):
             if len(pin) != 2 or pin[0] not in components:
                 continue
+            master = components[pin[0]][0]
             if pin[1] == "SCE":
-                enabled.add(pin[0])
-            elif pin[1] == "A" and components[pin[0]][0].startswith("sg13g2_buf_"):
-                pending.append(pins_of[pin[0]].get("X"))
-    loose = [n for n in scan if n not in enabled]
+                (inverted if flipped else enabled).add(pin[0])
+            elif pin[1] == "A" and master.startswith("sg13g2_buf_"):
+                pending.append((pins_of[pin[0]].get("X"), flipped))
+            elif pin[1] == "A" and master.startswith("sg13g2_inv_"):
+                pending.append((pins_of[pin[0]].get("Y"), not flipped))
+    if inverted:
+        failures.append(f"{len(inverted)} scan enable pins on an inverted scan_en, such as {sorted(inverted)[0]}")
+    loose = [n for n in scan if n not in enabled and n not in inverted]
     if loose:
         failures.append(f"{len(loose)} scan flops not on scan_en, such as {loose[0]}")
     results.append(f"scan flops {len(scan)}, plain flops {len(plain)}")
