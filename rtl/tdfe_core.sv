@@ -235,6 +235,7 @@ module tdfe_core #(
   logic        accept_frame;
   logic        load_started;
   logic        load_done;
+  logic        load_aborted;
   logic [3:0]  load_we;
   logic [8:0]  load_addr;
   logic [31:0] load_wdata;
@@ -282,6 +283,7 @@ module tdfe_core #(
     .load_started  (load_started),
     .load_done     (load_done),
     .load_abort    (overrun_pulse),
+    .load_aborted  (load_aborted),
     .short_event   (short_event),
     .busy          (load_busy)
   );
@@ -587,7 +589,7 @@ module tdfe_core #(
     .accept_frame     (accept_frame),
     .load_started     (load_started),
     .load_done        (load_done),
-    .load_abort       (overrun_pulse),
+    .load_abort       (load_aborted),
     .apriori_start    (apriori_start),
     .apriori_done     (apriori_done),
     .out_wr_en        (out_wr_en),

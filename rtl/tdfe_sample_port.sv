@@ -45,12 +45,13 @@ module tdfe_sample_port (
   logic        word_end;
   logic        loading_q;
   logic        pending_q;                // the core holds part of a frame
+  logic        overrun_hold_q;           // an overrun's words fill the FIFO
   logic [12:0] byte_count_q;
   logic [23:0] word_q;
 
   assign byte_in     = valid_q & port_open;
-  assign frame_start = byte_in & first_q & (accept_sync | pending_q);
-  assign frame_drop  = byte_in & first_q & ~accept_sync & ~pending_q;
+  assign frame_start = byte_in & first_q & ~overrun_hold_q & (accept_sync | pending_q);
+  assign frame_drop  = byte_in & first_q & (overrun_hold_q | ~accept_sync & ~pending_q);
   assign frame_byte  = byte_in & ~first_q & loading_q;
   assign overrun     = frame_byte & fifo_wr_full;
   assign word_end    = frame_byte & ~fifo_wr_full & (byte_count_q[1:0] == 2'd3);
@@ -90,6 +91,20 @@ module tdfe_sample_port (
         loading_q <= 1'b0;
         pending_q <= 1'b0;
       end
+    end
+  end
+
+  // OVERRUN HOLD
+  // While an overrun's words still fill the FIFO, core_clk is stopped or has just restarted, so
+  // the chip is not idle yet and a frame that starts is refused. Taken, it would overrun too, and
+  // its toggle would cancel the first overrun's on the core side.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overrun_hold_q <= 1'b0;
+    end else if (overrun) begin
+      overrun_hold_q <= 1'b1;
+    end else if (!fifo_wr_full) begin
+      overrun_hold_q <= 1'b0;
     end
   end
 
