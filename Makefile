@@ -21,6 +21,8 @@ SYNTH_GATING ?=
 # Where set, cells on paths with more setup slack than this (ns) are taken down in size after the
 # tree's repairs.
 POWER_RECOVERY_MARGIN ?=
+# The hold margin (ns) of the repairs after the tree, which routing must not use up.
+HOLD_MARGIN ?= 0.1
 
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -261,7 +263,7 @@ ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefi
 # $(call stage_def,STAGE): the stage's database as DEF, for the picture and the sign-off
 stage_def = DB_FILE=$(ROUTE_RESULTS)/$(1).odb DEF_FILE=$(ROUTE_RESULTS)/$(1).def $(PNR_EXE) -exit flow/write_def.tcl \
   > $(ROUTE_LOGS)/$(1)_def.log 2>&1
-MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=0.1 \
+MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
 # $(call mode_sdc,MODE): the mode's constraints; the functional mode's are the release's own
@@ -291,7 +293,7 @@ done
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
 SCAN_PLACE_HASH := $(call hash_of,$(sort flow/route.mk $(ROUTE_CONFIG)),$(SCAN_HASH))
 CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl $(RELEASE_HOOKS) constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
-  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH) $(POWER_RECOVERY_MARGIN))
+  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH) $(POWER_RECOVERY_MARGIN) $(HOLD_MARGIN))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
 FINISH_HASH := $(call hash_of,,$(DRT_HASH))
@@ -858,10 +860,13 @@ G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower
 # multiplexers gathered in that mouth and global route ended 728 tracks over capacity there (runs/,
 # the record of release 2.2).
 G125LP_FLOORPLAN := --mouth-keepouts u_sample0,u_sample1
+# Routing took up to 0.10 ns of hold from the tree's repairs at the sample memories' data inputs
+# (u_sample2, -0.003 ns at the fast corner with a 0.1 ns margin), so release 2.2 repairs to 0.15 ns.
+G125LP_HOLD_MARGIN := 0.15
 G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125lp.mk \
   ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
   SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125LP_FLOORPLAN)" \
-  SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3
+  SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3 HOLD_MARGIN=$(G125LP_HOLD_MARGIN)
 
 .PHONY: lp-source lp-design
 lp-source: $(LP_SOURCE_STAMP)
