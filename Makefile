@@ -21,8 +21,9 @@ SYNTH_GATING ?=
 # Where set, cells on paths with more setup slack than this (ns) are taken down in size after the
 # tree's repairs.
 POWER_RECOVERY_MARGIN ?=
-# The hold margin (ns) of the repairs after the tree, which routing must not use up.
-HOLD_MARGIN ?= 0.1
+# Where set, the repairs after the tree fix hold at the SRAM inputs to this much (ns) more than the
+# margin elsewhere.
+SRAM_HOLD_MARGIN ?=
 
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -263,7 +264,7 @@ ROUTE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefi
 # $(call stage_def,STAGE): the stage's database as DEF, for the picture and the sign-off
 stage_def = DB_FILE=$(ROUTE_RESULTS)/$(1).odb DEF_FILE=$(ROUTE_RESULTS)/$(1).def $(PNR_EXE) -exit flow/write_def.tcl \
   > $(ROUTE_LOGS)/$(1)_def.log 2>&1
-MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
+MODE_LIBS = PROJECT_DIR=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" HOLD_SLACK_MARGIN=0.1 SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
 # $(call mode_sdc,MODE): the mode's constraints; the functional mode's are the release's own
@@ -293,7 +294,7 @@ done
 SCAN_HASH := $(call hash_of,flow/scan_stitch.tcl flow/scan_order.py,$(PLACE_HASH))
 SCAN_PLACE_HASH := $(call hash_of,$(sort flow/route.mk $(ROUTE_CONFIG)),$(SCAN_HASH))
 CTS_HASH := $(call hash_of,flow/pre_cts.tcl flow/post_cts.tcl $(RELEASE_HOOKS) constraints/scan_inputs.sdc constraints/functional_inputs.sdc \
-  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH) $(POWER_RECOVERY_MARGIN) $(HOLD_MARGIN))
+  flow/capture_repair.tcl flow/mode_repair.tcl,$(SCAN_PLACE_HASH) $(POWER_RECOVERY_MARGIN) $(SRAM_HOLD_MARGIN))
 GRT_HASH := $(call hash_of,flow/post_grt.tcl,$(CTS_HASH))
 DRT_HASH := $(call hash_of,flow/pre_drt.tcl,$(GRT_HASH))
 FINISH_HASH := $(call hash_of,,$(DRT_HASH))
@@ -860,13 +861,16 @@ G125LP_HOOKS := flow/route_125lp.mk flow/sram_branches.tcl flow/pre_drt_lowpower
 # multiplexers gathered in that mouth and global route ended 728 tracks over capacity there (runs/,
 # the record of release 2.2).
 G125LP_FLOORPLAN := --mouth-keepouts u_sample0,u_sample1
-# Routing took up to 0.10 ns of hold from the tree's repairs at the sample memories' data inputs
-# (u_sample2, -0.003 ns at the fast corner with a 0.1 ns margin), so release 2.2 repairs to 0.15 ns.
-G125LP_HOLD_MARGIN := 0.15
+# At the sample memories' data inputs the sign-off's routed hold came out up to 0.19 ns below the
+# tree's repairs, whose placement estimate put too much delay on the loader's wires (u_sample2's
+# A_DIN[20], -0.037 ns at the fast corner after a repair to 0.15 ns). A 0.25 ns margin everywhere met
+# it but took 12.5% of the cell area in hold buffers, most of them on scan hops, so release 2.2 adds
+# 0.15 ns at the SRAM inputs alone.
+G125LP_SRAM_HOLD_MARGIN := 0.15
 G125LP_SETTINGS = BUILD=$(G125LP_BUILD) FUNC_SDC=constraints/func_125.sdc FLOW_CONFIG=flow/config_125lp.mk \
   ROUTE_CONFIG=flow/route_125lp.mk BASE_VARIANT=lowpower_base ROUTE_VARIANT=lowpower \
   SIGNOFF_CONFIG=signoff/lofoten_tdfe_125lp.toml RELEASE_HOOKS="$(G125LP_HOOKS)" FLOORPLAN_ARGS="$(G125LP_FLOORPLAN)" \
-  SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3 HOLD_MARGIN=$(G125LP_HOLD_MARGIN)
+  SYNTH_GATING=lowpower/clock_gating.txt POWER_RECOVERY_MARGIN=0.3 SRAM_HOLD_MARGIN=$(G125LP_SRAM_HOLD_MARGIN)
 
 .PHONY: lp-source lp-design
 lp-source: $(LP_SOURCE_STAMP)

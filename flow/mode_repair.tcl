@@ -71,6 +71,26 @@ set_dont_touch $clock_nets
 set_dont_touch $clock_cells
 puts "kept [llength $clock_nets] clock nets and [llength $clock_cells] clock cells"
 
+# SRAM INPUT HOLD
+# A larger hold uncertainty at the SRAM clock pins makes the repair leave more margin at their
+# inputs, whose routed hold the placement estimate overstates. It exists only in this session.
+if {[info exists ::env(SRAM_HOLD_MARGIN)] && $::env(SRAM_HOLD_MARGIN) ne ""} {
+  set sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
+        lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set sram_uncertainty [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $sram_uncertainty $sram_clock_pins
+  puts "hold uncertainty $sram_uncertainty ns at [llength $sram_clock_pins] SRAM clock pins"
+}
+
 switch $::env(REPAIR) {
   hold {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
