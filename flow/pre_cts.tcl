@@ -37,3 +37,13 @@ utl::info FLW 940 "test clock inputs taken off for the tree: $::test_clock_input
 set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$test_mode_net getName]] \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# CONSTANT NETS
+# test_mode and scan_en are constant in every mode, so no repair sees the slew of the nets behind
+# them. With the test clock muxes beside their pads the select net of the test muxes came out at
+# 4.0 ns at the slow corner and a branch of scan_en at 2.6 ns, against the library's 2.5 ns. Both
+# ports are set free for a repair of slew, capacitance and fanout, then held again.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
