@@ -10,13 +10,18 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 text = open(args.def_file).read()
-first = re.search(r"\( u_pad_scan_en p2c \) \( (\S+) A \)", text)
-if not first:
-    sys.exit("flip_scan_enable: scan_en pad drives no buffer or inverter")
-cell = re.escape(first.group(1))
-component = re.search(rf"^(    - {cell} sg13g2_)(buf|inv)_(\d+)", text, re.M)
+net = re.search(r"^    - \S+ (\( u_pad_scan_en p2c \).*?);", text, re.M | re.S)
+if not net:
+    sys.exit("flip_scan_enable: no net on the scan_en pad")
+component = None
+for name in re.findall(r"\( (\S+) A \)", net.group(1)):
+    component = re.search(rf"^(    - {re.escape(name)} sg13g2_)(buf|inv)_(\d+)", text, re.M)
+    if component:
+        break
 if not component:
-    sys.exit(f"flip_scan_enable: {first.group(1)} is neither a buffer nor an inverter")
+    sys.exit("flip_scan_enable: scan_en pad drives no buffer or inverter")
+first = re.match(r"    - (\S+) ", component.group(0))
+cell = re.escape(first.group(1))
 
 old_pin, new_master, new_pin = ("X", "inv", "Y") if component.group(2) == "buf" else ("Y", "buf", "X")
 text = text[:component.start()] + f"{component.group(1)}{new_master}_{component.group(3)}" + text[component.end():]
