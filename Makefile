@@ -930,7 +930,7 @@ decap-capacitance:
 # low-power copy at 8.00 ns, the power windows, and the same pins as release 1.0's, which release
 # 1.1's committed bond map gives.
 .PHONY: lp-own-checks lp-check-four-state lp-check-rls-recursion lp-check-same-pins lp-check-global-route
-LP_OWN_CHECKS := lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
+LP_OWN_CHECKS := lp-check-release-database lp-check-utilization lp-check-tm2 lp-check-signal-layers lp-check-scan lp-check-scan-shift \
   lp-check-clocks lp-check-hold-area lp-check-global-route lp-check-same-pins lp-check-four-state \
   lp-check-rls-recursion lp-check-power-windows lp-check-idle-gates
 LP_FLOW := $(abspath $(G125LP_BUILD)/flow)
