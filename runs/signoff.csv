@@ -31,19 +31,19 @@ lofoten_tdfe_125,timed_endpoints,56914
 lofoten_tdfe_125,wire_length_um,4.31136e+06
 lofoten_tdfe_125lp,bench_lanes,2
 lofoten_tdfe_125lp,bench_symbol_cycles,1007
-lofoten_tdfe_125lp,cell_area_um2,1.31788e+06
+lofoten_tdfe_125lp,cell_area_um2,1.31167e+06
 lofoten_tdfe_125lp,core_area_um2,3.14853e+06
 lofoten_tdfe_125lp,die_area_um2,6.18517e+06
-lofoten_tdfe_125lp,excepted_endpoints,53644
+lofoten_tdfe_125lp,excepted_endpoints,53279
 lofoten_tdfe_125lp,exceptions,26
-lofoten_tdfe_125lp,hold_slack_ns,0.059465
+lofoten_tdfe_125lp,hold_slack_ns,0.064342
 lofoten_tdfe_125lp,max_delays_ns,48
 lofoten_tdfe_125lp,period_ns,8
-lofoten_tdfe_125lp,power_mw,38.3815
-lofoten_tdfe_125lp,setup_slack_ns,0.037527
-lofoten_tdfe_125lp,synth_cells,63372
-lofoten_tdfe_125lp,timed_endpoints,57053
-lofoten_tdfe_125lp,wire_length_um,4.51867e+06
+lofoten_tdfe_125lp,power_mw,38.152
+lofoten_tdfe_125lp,setup_slack_ns,0.248035
+lofoten_tdfe_125lp,synth_cells,63021
+lofoten_tdfe_125lp,timed_endpoints,56653
+lofoten_tdfe_125lp,wire_length_um,4.37259e+06
 lofoten_tdfe_eco1,bench_lanes,2
 lofoten_tdfe_eco1,bench_symbol_cycles,1007
 lofoten_tdfe_eco1,cell_area_um2,1.32759e+06
