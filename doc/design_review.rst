@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. Case G-3 came from the first run of the three-release sign-off. Cases P-1 to P-5 came from a review of the plan's section on the low-power build (release 2.1), case LP-1 from working its RTL patch through the interface document, and case LP-2 from the first sign-off of a release 2.1 layout. The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show with a failing case. A second reading of the plan gave cases R-1 to R-5. Cases E-1 to E-5 came from working ECO 1 (revision 1.1, symmetric extrinsic LLRs) through the frozen release 1.0 layout and its sign-off. Cases G-1 and G-2 came from a review of the plan's section on the 125 MHz speed grade (release 2.0), by a reviewer who had no part in it and recomputed its budgets. Case G-3 came from the first run of the three-release sign-off. Cases P-1 to P-5 came from a review of the plan's section on the low-power build (release 2.1), case LP-1 from working its RTL patch through the interface document, and case LP-2 from the first sign-off of a release 2.1 layout. Case I-1 came from a review of release 2.2's RTL changes (the three interface repairs and the removal of the P write register) by a reviewer who had no part in them, who worked SPI frames, the drain between passes, overruns and the RLS write timing through them and found no other fault (the record of release 2.2). The table keeps each finding, its severity, the fix, and the test or run that covers it. Runs are named as the testbench's plusargs (+test=NAME), as sign-off checks or as make targets.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The tree's slew aim is 0.2 ns; a latch takes no far net whose edge is over 0.15 ns at the slow corner and gets a buffer beside it where its clock pin still sees one (flow/post_cts.tcl, LATCH_MAX_SLEW).
      - The sign-off's clock check on the layout of commit bf5be07: 18 of 18 (run of 15:08 on 2026-12-26), and again in the release run of the same layout (make signoff of 17:38 on 2026-12-26, commit bb4a253), clock-pin slew 128 ps at the typical corner.
+   * - I-1
+     - With CTRL.ENABLE set and the chip idle, core_clk stops before a frame's first word reaches the core, and the frame overruns the FIFO. At the restart the overrun pulse and the first word reach the core at the same edge; the loader took the word as a frame start and the sequencer, still idle, missed the abort, so the chip sat in STATE 1. With the overrun repair the next frames were refused until a reset. Two such frames overran twice, and the two toggles cancelled.
+     - serious
+     - The loader drops every word in the FIFO after an overrun, a first word included, and reports the end of a load that it aborts to the sequencer. The port refuses frames while an overrun's words fill the FIFO, so a second frame cannot overrun behind the first.
+     - The errors run's overrun cases with core_clk stopped while idle and with two frames, on the release copy's bench (repairs/tb.patch), which fail on the RTL before the fix; the reviewer's directed runs rev_ovr_idle, rev_ovr_early1 and rev_ovr_twice pass on the fixed RTL.
