@@ -3,7 +3,7 @@ Lofoten-TDFE integration notes
 
 Lofoten-TDFE sits on the sonar board between the acoustic front end, which drives its sample port, and the FPGA that runs the channel decoder, which exchanges LLRs with it and configures it over SPI. It comes in a QFN-56 package with 14 pads a side, on a 2,487 um square die in IHP SG13G2. These notes collect what the board and its test need: supplies, power-up, clocks, timing at the pins, scan test and the views we hand over. The pins themselves, the registers and the block sequence are in the interface document, and the position of every bond pad is in the Lofoten-TDFE bond map.
 
-Release 1.1 (ECO 1, commit c0b9d44) is release 1.0's layout with four gates added, so that the decoder never receives an extrinsic LLR of -128 (8'h80), which it reads as an erasure. Its pins, bond pads, clock tree and timing at the pins are those of release 1.0. Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0), and the run of 19:47 on commit c0b9d44, which signed off both releases side by side, gave the same figures for each to within 1 ps (the record on ECO 1). Release 2.0 is the 125 MHz speed grade of the same chip: release 1.1's function, pins, bond pads, modes and board budgets, with core_clk at 8.00 ns and a layout of its own. Release 2.1 is a low-power build of release 2.0 that replaces it, with the same pins, bond pads, modes and board budgets (the releases document). Where its figures differ from release 1.1's they are given for it by name. Nothing in these notes has been measured on silicon.
+Release 1.1 (ECO 1, commit c0b9d44) is release 1.0's layout with four gates added, so that the decoder never receives an extrinsic LLR of -128 (8'h80), which it reads as an erasure. Its pins, bond pads, clock tree and timing at the pins are those of release 1.0. Unless another run is named, figures come from the release 1.0 sign-off run of 13:46 on commit 4ea7004 (``make signoff`` on a clean clone, verdict SIGNOFF OPEN, in the run record Sign-off: release 1.0), and the run of 19:47 on commit c0b9d44, which signed off both releases side by side, gave the same figures for each to within 1 ps (the record on ECO 1). Release 2.0 is the 125 MHz speed grade of the same chip: release 1.1's function, pins, bond pads, modes and board budgets, with core_clk at 8.00 ns and a layout of its own. Release 2.1 is a low-power build of release 2.0, and release 2.2 is release 2.1 with three repairs at the interface and the RLS recursion back to 24 cycles, laid out anew; it replaces releases 2.0 and 2.1, with the same pins, bond pads, modes and board budgets (the releases document). Releases 1.0 to 2.1 break the three interface rules that release 2.2 mends: a second SPI read with core_clk stopped, the drain between passes and a frame after an overrun (the interface document gives release 2.2's behaviour). Where the figures of releases 2.1 and 2.2 differ from release 1.1's they are given for them by name. Nothing in these notes has been measured on silicon.
 
 Supplies
 --------
@@ -59,6 +59,8 @@ The core takes its supply from all four VDD/VSS pairs through a ring on the two 
 The chip draws 41.8 mW in the workload, of which 12.7 mW is clock power. That is the sign-off's power check on the routed netlist with extracted parasitics, in the functional mode at the sign-off's typical corner (1.2 V, 25 C), with core_clk at 115 MHz and the activity of the testbench's workload. Glitches are not counted. The static IR drop at that power is 4.4 mV (0.37% of VDD), with VDD and VSS fed at the four core supply pads. The pads' own current is left out of that analysis.
 
 The layout adds almost no decoupling. Its rows are filled with plain fill cells, with a single decap cell among them, so every supply needs its decoupling on the board, next to each adjacent pin pair. Only static IR drop was analysed, so the documents give no capacitance value. The current steps at the clock edges (12.0 mW of clock power at 115 MHz) were not simulated.
+
+Release 2.2, the 125 MHz part, draws 38.15 mW over the workload run at 8.00 ns, 52.38 mW while a block runs and 3.26 mW while idle between blocks with the SPI read-out running, each by the sign-off's power check over that window of the workload run (release run of 08:02 on 2026-12-27, commit c83eaed, and its two window runs, the record of release 2.2). For a 100 ms packet the mean is 11.36 mW. Leakage is 0.062 mW, and the static IR drop at the workload's power is 5.0 mV (0.42% of VDD). Its rows hold 49,122 sg13g2_decap_8 and 12,189 sg13g2_decap_4, about 1.96 nF. Release 2.1's figures follow.
 
 Release 2.1, the low-power build of the 125 MHz part, draws 38.38 mW over the workload run at 8.00 ns (release 2.0: 43.88 mW), 52.77 mW while a block runs (release 2.0: 58.61 mW) and 3.02 mW while idle between blocks with the SPI read-out running (release 2.0: 7.85 mW), each by the sign-off's power check over that window of the workload run (release run of 17:38 on 2026-12-26, commit bb4a253, and its two window runs, the record of release 2.1's sign-off). For a 100 ms packet in which a block takes 16.5 ms, the mean is 0.165 of the block's power plus 0.835 of the idle power: 11.23 mW against release 2.0's 16.22 mW. Leakage is 0.063 mW, most of it in the decap cells, and the static IR drop at the workload's power is 4.8 mV (0.40% of VDD). While idle the sequencer, the combiner, the register file and the output FIFO's core side stop their clocks (the specification, section Low-power build), so the idle power is mostly the clock tree's root (1.68 mW) and the sample loader, which keeps its clock while idle (0.50 mW).
 
@@ -249,7 +251,7 @@ Hand-off views
 
 ``make handoff`` collects the views in build/handoff. Every view comes from the routed layout of the release configuration. The target is not part of ``make signoff``. For release 1.0 it ran at 14:41 at commit 4ea7004 on the release layout, and every read-back passed. The Liberty models of that run are the model writer's own, without the mending described below.
 
-The views of release 2.1 come from its routed database, with ``make lp-handoff``, into build/handoff_g125lp, with constraints/func_125.sdc handed over as func.sdc. They were written at 18:07 on 2026-12-26 by the targets of commit 55a7574 from a build whose routed database, DEF, netlist and chip GDS equal release 2.1's release run byte for byte (runs/release-2.1.sha256); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V in the mended models. Its bond map is doc/bond_map_125lp.rst, the same pins as release 1.0's (``make lp-check-same-pins``), and its clock report doc/clock_report_125lp.txt. The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They were written at 01:07 on 2026-12-26 by the targets of commit 4fce7ba from the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
+The views of release 2.2 come from its routed database, with ``make lp-handoff``, into build/handoff_g125lp, with constraints/func_125.sdc handed over as func.sdc. They were written at 07:49 on 2026-12-27 by the targets of commit c2ece35 from a build whose routed database, DEF, netlist and chip GDS equal release 2.2's release run byte for byte (runs/release-2.2.sha256); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V in the mended models. Its bond map is doc/bond_map_125lp.rst, the same pins as release 1.0's (``make lp-check-same-pins``), and its clock report doc/clock_report_125lp.txt. The views of release 2.1 were written the same way at 18:07 on 2026-12-26 by the targets of commit 55a7574, from a build equal to its release run byte for byte (runs/release-2.1.sha256). The views of release 2.0 come from its own routed database, with ``make g125-handoff``, into build/handoff_g125, with its functional constraints at 8.00 ns handed over as func.sdc. They were written at 01:07 on 2026-12-26 by the targets of commit 4fce7ba from the layout of 00:03, which the clean-checkout sign-off run rebuilt byte for byte (the record of release 2.0's sign-off); every read-back passed and every bad case failed, with IOVDD 3.00 V and 3.60 V and a max_transition of 2.82 ns on the slow outputs. The views of release 1.1 come from the ECO's database, with ``make eco-handoff``, into build/handoff_eco1. It ran at 20:02 in the clone of commit c0b9d44 that ran ``make signoff`` at 19:47. Every read-back passed and every bad case failed, and the models carry the mending below (IOVDD 3.00 V and 3.60 V, and a max_transition of 2.82 ns on the slow outputs).
 
 ``make handoff-views`` writes and reads back the same views without rebuilding anything, from the routed database and files named by variables whose defaults are the build's own: HANDOFF_DB (the routed .odb), HANDOFF_DEF, HANDOFF_NETLIST, HANDOFF_GDS (the chip with seal ring and fill), HANDOFF_SPEF_DIR (which must hold 6_final_slow.spef and 6_final_fast.spef), HANDOFF_DIR for the views and HANDOFF_WORK for the work folder. ``make handoff`` runs it after the GDS and extraction steps, and ``make handoff-cases`` runs the bad cases of the read-back on the views as they stand.
 

@@ -1,7 +1,9 @@
 Lofoten-TDFE releases
 =====================
 
-Every release is the same chip in the same package, pad ring and die: release 1.0's function, with ECO 1's symmetric extrinsic LLRs from release 1.1 on. Releases 2.0 and 2.1 run core_clk at 8.00 ns (125 MHz), the others at 8.70 ns (115 MHz). Release 2.1 is a low-power build of release 2.0's function, and it replaces release 2.0 as the 125 MHz part. Each release rebuilds byte for byte from its commit (the release hash files in runs/, checked by ``make signoff``).
+Every release is the same chip in the same package, pad ring and die: release 1.0's function, with ECO 1's symmetric extrinsic LLRs from release 1.1 on. Releases 2.0 to 2.2 run core_clk at 8.00 ns (125 MHz), the others at 8.70 ns (115 MHz). Release 2.1 is a low-power build of release 2.0's function, and release 2.2 is release 2.1 with three interface repairs and the RLS recursion back to 24 cycles; it replaces release 2.1 as the 125 MHz part.
+
+Releases 1.0 to 2.1 break three rules of the interface document (a second SPI read with core_clk stopped returns the last answered read, the next pass's a-priori input opens before the decoder has taken the pass's last LLRs, and a frame with CTRL.ENABLE clear after an overrun is loaded rather than refused and counted), and their RLS recursion, counted to the macro's write, takes 25 cycles against 24. rtl/ carries the repairs from release 2.2 on, so ``make signoff`` builds release 2.2 alone. Releases 1.0 to 2.1 rebuild byte for byte, each against its release hash file in runs/, and sign off with ``make signoff`` at commit d2927bd, whose rtl/, eco/, lowpower/ and flow/eco1.tcl are theirs.
 
 .. list-table::
    :header-rows: 1
@@ -10,6 +12,10 @@ Every release is the same chip in the same package, pad ring and die: release 1.
      - what it is
      - commit
      - sign-off run
+   * - 2.2
+     - release 2.1 with the interface repairs and a 24-cycle RLS recursion
+     - c83eaed
+     - make signoff of 08:02 on 2026-12-27 (runs/, the record of release 2.2)
    * - 2.1
      - low-power build of release 2.0's function
      - bb4a253
@@ -26,6 +32,21 @@ Every release is the same chip in the same package, pad ring and die: release 1.
      - the first release, RTL frozen
      - 4ea7004
      - make signoff of 13:46 on 2026-12-25
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with three repairs at the interface and the RLS recursion back to 24 cycles, laid out anew. Its clocks, constraints, package, pins and bond map, outline, SRAMs, modes, scan chains, clock gating and decap fill are release 2.1's, and it replaces release 2.1 as the 125 MHz part. It is built in build/g125lp by the ``lp-*`` targets from rtl/ with eco/*.patch, lowpower/*.patch and the bench of repairs/*.patch applied to a copy.
+
+What changed, and why (the record of release 2.2 in runs/):
+
+- SPI. A second read with core_clk stopped returned the last answered read, because a new request flipped the request toggle back to the value of the unanswered one. The front end now keeps at most one request outstanding and sends 0 for a read that issued none.
+- Drain. The next pass's a-priori input opened as soon as a pass ended inside the chip, while the decoder could still hold back some of its LLRs. Every pass now drains its output first, with STATE 4 and the finished pass in STATUS.
+- Overrun. After an overrun a frame with CTRL.ENABLE clear was loaded rather than refused and counted. An overrun now ends the port's hold on the frame, the port refuses frames while the overrun's words fill the FIFO, and the loader drops them, so the chip returns to idle (design review case I-1 found the last two parts).
+- RLS recursion. Counted to the macro's write of the first updated P entry, as the requirements count it, the recursion took 25 cycles. The tracker's P write register, which held no logic, is gone, and the lanes' new entries drive the P memories' write ports: 24 cycles.
+- Layout. The test clock muxes are placed beside their pads, the nets behind test_mode and scan_en are repaired for slew before the tree, keep-outs mark the mouth between u_sample0 and u_sample1, global placement is timing driven, and hold at the SRAM inputs is repaired to 0.15 ns more than elsewhere (flow/pre_cts.tcl, flow/mode_repair.tcl, flow/config_125lp.mk, the Makefile's release 2.2 settings). Each came from a failed layout of the new RTL.
+
+Each repair has a check in the bench (repairs/tb.patch) that fails on release 2.1's RTL. Release 2.2 was released from commit c83eaed by ``make signoff`` of 08:02 on 2026-12-27 on a clean clone (the record of release 2.2): SIGNOFF OPEN, open only on the sign-off's top-layer check, which counts the bond pads' TopMetal2 pins (a fault of the command, pending), with 27 checks passed: DRC and LVS clean with 61,311 decap cells, gate-level runs 22 of 22, and the mutants, 26 of 30 caught (86.7%), now passing. It draws 38.152 mW over the workload run, 52.381 mW in the block window and 3.256 mW idle, a packet mean of 11.362 mW against release 2.0's 16.224 mW (30.0% less); setup +0.248 ns and hold +0.064 ns at worst, clock skew 0.440 ns, IR drop 0.42%. Every own check passed but the global route, 2 tracks over capacity on 2 gcell edges with 0 detailed-route violations (pending). The run took 44 minutes. Its synthesis netlist, routed database, netlist, DEF and chip GDS are in runs/release-2.2.sha256, which ``make signoff`` checks.
 
 Release 2.1
 -----------
@@ -66,6 +87,81 @@ Release 1.1 is commit c0b9d44. Its figures come from one run of ``make signoff S
 Neither release is signed off. Both verdicts are SIGNOFF OPEN: release 1.0 with 27 checks passing and release 1.1 with 28 (its frozen check too), each open only on the same two pending rows, and every own check passes on both layouts and both RTLs. The mutation score is 83% (25 of 30) against 85% on both, with five survivors that no pin shows (the record on mutants in runs/). The command's top-layer check counts the bond pads' TopMetal2 port pins as signal routing, a fault of the command for which ``make check-signal-layers`` and ``make eco-check-signal-layers`` stand in. Global route leaves 11 tracks over capacity on release 1.0, which the ECO keeps, and detailed routing clears them with 0 violations. ``make signoff`` therefore ends with a failure, after running every check of both releases. Release 1.0's database, netlists and chip GDS came out byte for byte as in its release run, which ``make check-release-database`` shows from runs/release-1.0.sha256.
 
 Release 1.0 is commit 4ea7004, signed off as far as above by its own run of 13:46 (the run record "Sign-off: release 1.0" in runs/). Its RTL is frozen (the specification, section RTL freeze), and its outline is a 1,776.6 um core on a 2,487 um die.
+
+Targets of release 2.1
+----------------------
+
+Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner too. The figures are from release 2.1's release run (``make signoff`` of 17:38 on 2026-12-26 on a clean clone of commit bb4a253, its sign-off, its two power windows and its own checks; runs/, the record of release 2.1's sign-off). Release 2.0's power, the baseline of release 2.1, is from the release run of 05:21 and the window runs of 12:51 and 12:54 on 2026-12-26 (runs/, the record of the low-power baseline). The RLS recursion is counted there to the write register, one edge before the macro writes, so it takes 25 cycles as the requirements count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1 (8.00 ns)
+   * - core_clk
+     - 8.70 ns (1.1), 8.00 ns (2.1) in func; 40 ns in shift and capture
+     - 8.00 ns, uncertainty 0.240 ns
+   * - setup, func, shift and capture
+     - no violation
+     - +0.038, +2.376 and +2.376 ns (slow corner); met in every mode at the slow, typical and fast corners (slack 51 of 51)
+   * - hold, every mode and corner
+     - no violation
+     - +0.059 ns at worst (fast corner); met in every mode and corner
+   * - workload power, the sign-off's power check over the whole run
+     - 39.5 mW or less for release 2.1
+     - 38.381 mW, clock tree 9.338 mW (release 2.0: 43.88 mW)
+   * - packet mean: 0.165 of the block window plus 0.835 of the idle window
+     - 10% or more below release 2.0's 16.224 mW
+     - 11.230 mW, 30.8% below (block 52.770 mW, idle 3.022 mW; release 2.0: 58.611 and 7.848 mW)
+   * - core_clk insertion from the pad
+     - 3.5 ns or less
+     - 1.99 to 2.55 ns (func, slow corner), at most 2.55 ns in every mode
+   * - skew over every sink (flops, SRAM clock pins, lockup latches)
+     - 0.6 ns or less in every mode at both corners
+     - 0.554 ns at the slow corner in every mode, latches included (doc/clock_report_125lp.txt); clock_skew_ns 0.549
+   * - SRAM advance on the read-data registers
+     - never negative
+     - 0.03 to 0.43 ns at the slow corner, 0.009 to 0.19 ns at the fast (`make lp-sram-advance`)
+   * - io_clk insertion at the input capture flops
+     - 2.0 ns or less
+     - 1.40 ns
+   * - clock-pin slew at the typical corner
+     - 150 ps or less (the sign-off's clock check)
+     - 128 ps (clocks 18 of 18, clock_slew_ps)
+   * - hold buffers
+     - 8% of cell area or less
+     - 2.48% (2,230 cells)
+   * - static IR drop
+     - 3% per rail or less
+     - 0.40% (4.8 mV)
+   * - decap fill
+     - the kit's decap cells in the free rows, DRC and LVS clean
+     - 61,912 cells (49,754 decap_8, 12,158 decap_4), about 1.98 nF; DRC and LVS clean with them
+   * - TopMetal2 spacing, signal layers, scan shift
+     - own checks
+     - pass; 8 chains of 1,321 to 1,330 registers, 0 mismatches
+   * - density, DRC, LVS
+     - the kit's rules, clean
+     - pass (DRC 3 of 3, LVS 24 of 24), with the decap cells
+   * - symbol time, RLS recursion
+     - 1,060 cycles, 24 cycles
+     - 1,007, and 24 to the write register, 25 to the macro's write: a miss (the bench at 8.00 ns on release 2.1's RTL)
+   * - die area, pads, pins
+     - release 1.0's
+     - the same outline; bond map identical (doc/bond_map_125lp.rst)
+   * - global route
+     - no overflow
+     - 5 tracks on 5 edges, 0 detailed-route violations: open after three attempts (1 track at best)
+   * - mutants
+     - 85% of 30
+     - 83% (25 of 30): open
+   * - gate-level runs, coverage
+     - every bench run on both netlists; 90% of lines and branches
+     - 22 of 22; 98.1% and 97.6%
+   * - cells
+     - 62,000
+     - 59,594 logic cells, 10,629 flops, 860 clock gates (852 of synthesis); 76,119 placed cells
 
 Targets of releases 1.1 and 2.0
 -------------------------------
@@ -148,9 +244,9 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated; hold at the fast corner t
      - 1,007
      - 1,007 (16.5 ms for a block of four passes at 125 MHz)
    * - RLS recursion
-     - 24 core_clk cycles or less
-     - 24
-     - 24, in the bench's RTL runs at 8.00 ns
+     - 24 core_clk cycles or less, to the macro's write
+     - 24 to the write register, so 25 to the macro's write: a miss
+     - the same, in the bench's RTL runs at 8.00 ns
    * - die area, pads, pins
      - release 1.0's outline and bond map
      - 6,185,169 um2 (2,487 um square)

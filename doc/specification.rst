@@ -474,11 +474,13 @@ Release 2.2 is release 2.1 with three repairs at the interface and the RLS recur
 
 - The SPI front end keeps at most one request outstanding (section Clocks and resets), so a read while core_clk is stopped returns 0 every time.
 - Every pass drains its output before the next pass opens its a-priori input (section Pass sequencing and LLR exchange).
-- An overrun ends the core's hold on the frame, so the next smp_first is judged by CTRL.ENABLE.
+- An overrun ends the port's hold on the frame. While the overrun's words still fill the sample FIFO the port refuses every frame, and once core_clk runs the loader drops every word in the FIFO, a first word included, and ends any load in progress. An overrun can only happen with core_clk stopped, so all those words belong to the broken frame or to one that it cut short. The chip then returns to idle, and the next smp_first is judged by CTRL.ENABLE.
 - The tracker's P write register is gone (section Units and schedule). Port B of u_p0 and u_p1 now takes the lanes' saturation and the INIT select, with about 1.3 ns to spare at 8.00 ns in synthesis.
 
-The layout keeps release 2.1's floorplan, tree settings and repairs, with three changes that the record of release 2.2 in runs/ derives from the failed layouts:
+The layout keeps release 2.1's floorplan, tree settings and repairs, with five changes that the record of release 2.2 in runs/ derives from the failed layouts:
 
 - The test clock muxes are placed at the core's edge beside their clock pads before the tree is built. Global placement put them at their registers' centre, up to 1.2 mm from the core_clk root, and the test clock delay, which works from placement estimates, then fell short by about 0.9 ns in the routed layout.
 - Partial keep-outs at the east corners of u_sample0 and u_sample1, where their channel opens, keep the regressor's multiplexers from gathering there.
 - Global placement is timing driven, which keeps the RLS regressor registers between the P memories next to the lanes that read them.
+- Before the tree, the nets behind test_mode and scan_en, which every mode holds constant and no repair therefore sees, are repaired for slew with both ports set free. The moved test clock muxes had stretched the test muxes' select net to 4.0 ns of slew.
+- The repairs after the tree fix hold at the SRAM inputs to 0.25 ns and elsewhere to 0.1 ns. Placement estimates overstate the loader's wires to the sample memories, whose routed hold came out up to 0.19 ns below the estimate, and a 0.25 ns margin everywhere would cost 12.5% of the cell area in hold buffers.
