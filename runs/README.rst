@@ -314,3 +314,25 @@ One row for each layout run that decided something, newest last. Timing is func 
      - not routed
      -
      - lowpower-layouts.rst
+   * - 05:39 to 07:43 on 2026-12-27, release 2.2's layouts: the repaired RTL on release 2.1's settings, then the test clock muxes at their pads, the mouth keep-outs, timing-driven placement, the SRAM hold margin and the constant nets
+     - bd3ed39 to 1a2f291
+     - routed, with the flow's timing and the sign-off's slack check on the last four
+     - 59,257 (last)
+     - +0.016 to +0.248
+     - 0
+     - -0.037 (sign-off, 07:12 layout) to +0.064 (sign-off, 07:43 layout)
+     - 728 on 526 at worst, 2 on 2 last
+     - 0 router violations
+     - 1,311,670 (last)
+     - release22.rst
+   * - 08:02 on 2026-12-27, release 2.2, make signoff on a clean clone of c83eaed (its release run)
+     - c83eaed
+     - sign-off: SIGNOFF OPEN (routing top layer), 27 checks passed
+     - 59,257
+     - +0.248
+     - 0
+     - +0.064
+     - 2 tracks on 2 edges
+     - drc 3 of 3, lvs 24 of 24 with 61,311 decaps, 0 router violations
+     - 38.152 mW; 52.381 block, 3.256 idle, packet mean 11.362; 1,311,670
+     - release22.rst

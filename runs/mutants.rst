@@ -39,3 +39,8 @@ Each of the five survivors changes no output at any pin. The sign-off's proof of
 These five leave the check at 25 of 30 against 26, so the mutants item stays in signoff/pending.
 
 The sram_reset run, added with ECO 1, cuts pass 1 of block_a with rst_n, RST_CORE and RST_IO and reads snapshot and energy words over SPI after each cut and again after an idle reset. It does not catch mutant 7 either: a build of the bench with ``win_energy_en`` reset to 1 by hand passed sram_reset at 19:40. The run compares only words that the cut pass had not reached and holds the rest constant between the two reads, and mutant 7 changes only words that the cut pass writes. The ECO's patched bench adds llr_clamp and a check on every LLR for 8'h80, which reach none of the five, so ECO 1's own sign-off configuration keeps the same pending row.
+
+Release 2.2
+-----------
+
+The repaired RTL and the bench of repairs/tb.patch change the draw. The sign-off's mutants check caught 26 of 30 on release 2.2's configuration (``signoff run --only mutants`` of 07:51 on 2026-12-27, 86.7% against 85%, control draw 85%) and on the base configuration with the locked bench (CI run of commit 24b4bdc, 07:43), so neither keeps a pending row. The four survivors of release 2.2's draw are 6 (``g_amount[0]`` stuck at 0 against the odd bound 49, as 4 above), 8 (``win_energy_en`` reset to 1, as 7 above), 14 (``rst_ctl`` inverted in u_cg_sic's enable, which soft_busy holds open in reset, so only power changes) and 25 (``seed_held[0]`` inverted, as 24 above).
