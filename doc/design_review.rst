@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The routed database has fillers in its free sites, so the new cells can only be placed where fillers are removed. The frozen placement check was expected to fail on every removed filler unless it is listed under except, and the goals on removed cells to count the fillers.
      - serious
      - The ECO stage puts each new gate where a run of abutting fillers exactly as wide as the gate stood, and removes only those fillers. The sign-off's frozen check compares the cells of the netlist, which fillers are not: it passes with the fillers gone and counts no removed cell, and it fails on an except name that matches no change. The configuration therefore lists nothing under except and expects 0 removed cells, and an own check names the fillers instead.
-     - The frozen check and the goals of the ECO sign-off configuration in make signoff, and make eco-check-cells: exactly the four new gates added and the eight fillers that they replace removed, every other cell of release 1.0 in its place (fails on a list without the fillers, make eco-check-own-cases).
+     - The frozen check and the goals of the ECO sign-off configuration in make signoff, and make eco-check-cells, both at commit d2927bd: exactly the four new gates added and the eight fillers that they replace removed, every other cell of release 1.0 in its place (fails on a list without the fillers, make eco-check-own-cases).
    * - E-3
      - The four-state and RLS recursion checks simulate the RTL, not the layout. Run on release 1.0's RTL they say nothing of revision 1.1, and run on the patched RTL with release 1.0's cases the workload fails at block_a's -128 outputs.
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A gate costs about 0.022 pJ a cycle at its clock pin and 0.018 pJ per open cycle, a scan flop's clock pin about 0.025 pJ. A gate breaks even at 66% duty over 4 bits and 82% over 8 bits, so a gate on a register enabled through both sweeps adds power.
      - minor
      - Each new gate is chosen from its enable's duty in the block window (scripts/enable_duty.py and scripts/gating_choice.py): 8 bits and up, below the break-even duty, and none on io_clk or spi_clk.
-     - The power report by unit before and after, in both windows (make g125-power-report, make lp-power-report): 852 gates of synthesis against 810; u_regs fell from 1.18 to 0.10 mW in the block window, u_rls from 39.86 to 36.31 mW with the tree (the record of release 2.1's sign-off).
+     - The power report by unit before and after, in both windows (make g125-power-report at commit d2927bd, make lp-power-report): 852 gates of synthesis against 810; u_regs fell from 1.18 to 0.10 mW in the block window, u_rls from 39.86 to 36.31 mW with the tree (the record of release 2.1's sign-off).
    * - P-5
      - Decap cells over release 2.0's 1.04 mm2 of free rows leak about 0.065 mW at the typical corner, three times the present leakage.
      - minor
