@@ -1,6 +1,6 @@
-# Release 2.1, the low-power build of the 125 MHz grade: release 2.0's flow from scan stitching to
-# the GDS, with a clock tree of smaller buffers, room kept on the nets that take moved clock pins,
-# power recovery after repair, and decap cells in the free rows.
+# Releases 2.1 and 2.2, the low-power build of the 125 MHz grade: release 2.0's flow from scan
+# stitching to the GDS, with a clock tree of smaller buffers, room kept on the nets that take moved
+# clock pins, power recovery after repair, and decap cells in the free rows.
 include $(PROJECT_DIR)/flow/route_125.mk
 
 # CLOCK TREE

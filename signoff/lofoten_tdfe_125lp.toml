@@ -1,7 +1,7 @@
 include = ["signoff/lofoten_tdfe_125lp.limits.toml", "signoff/chip.toml"]
-# Release 2.1, the low-power build of the 125 MHz grade: release 2.0's function, clocks and
-# constraints with the low-power RTL patch, the gating choice and the clock tree of its own. Its
-# design description is generated into build/ (make lp-design).
+# Release 2.2, the low-power build of the 125 MHz grade with the interface repairs: the shared RTL
+# with ECO 1's and the low-power patches, the 125 MHz constraints, the gating choice and the clock
+# tree of its own. Its design description is generated into build/ (make lp-design).
 design = "build/g125lp/design.json"
 patience = 4
 
