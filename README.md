@@ -65,7 +65,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests; the sign-off's checks of the shared RTL at 8.70 ns with the locked bench (lock, design description, every bench run, mutants and coverage); the ECO copy's checks (its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on the RTL without ECO 1's patch); the lock and design checks of the 125 MHz configurations; and the layout flow of release 2.2 through global placement: the low-power copy with the repairs' bench, synthesis at 8.00 ns with its gating file, floorplan and timing-driven global placement with their checks and bad cases, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit d9872ea with an empty HOME, .ci/run passed in 19 minutes (08:18 to 08:37 on 2026-12-27), beside the release run; the commits after it change documents, the recorded figures and release 2.2's hash check, which CI does not run.
+It runs the model's tests; the sign-off's checks of the shared RTL at 8.70 ns with the locked bench (lock, design description, every bench run, mutants and coverage); the ECO copy's checks (its model tests, the lock and design checks of its configuration, and the llr_clamp run, which must fail on the RTL without ECO 1's patch); the lock and design checks of the 125 MHz configurations; and the layout flow of release 2.2 through global placement: the low-power copy with the repairs' bench, synthesis at 8.00 ns with its gating file, floorplan and timing-driven global placement with their checks and bad cases, repair and timing, both equivalence checks and the sign-off's early check. Layouts are routed only in `make signoff`. On a clean clone of commit 3f2fa04 with an empty HOME, .ci/run passed in 9 minutes (08:50 to 08:59 on 2026-12-27); the one commit after it changes comments of release 2.2's route settings and sign-off configuration.
 
 The sign-off, outside CI:
 
